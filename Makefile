@@ -35,7 +35,8 @@ SYNTH_INPUTS := $(RTL_FILES)
 FLOORPLAN_INPUTS := $(wildcard constraints/*.sdc) flow/scan_swap.tcl flow/floorplan_size.tcl flow/pins.tcl \
 	flow/floorplan.tcl flow/reserved_tracks.tcl flow/padding.tcl flow/macros.tcl flow/pdn.tcl flow/pdn_check.tcl \
 	scripts/manufacturing_rules.py
-PLACE_INPUTS := flow/padding.tcl flow/place_connect.tcl flow/place_report.tcl
+PLACE_INPUTS := flow/padding.tcl flow/scan_stitch.tcl scripts/scan_stitch.tcl scripts/clock_trace.tcl \
+	flow/place_connect.tcl flow/place_report.tcl
 CTS_INPUTS := flow/padding.tcl flow/cts_setup.tcl flow/cts_repair.tcl flow/clock_balance.tcl flow/stage_report.tcl \
 	scripts/clock_report.tcl
 ROUTE_INPUTS := flow/padding.tcl flow/route_setup.tcl flow/route_report.tcl flow/stage_report.tcl scripts/clock_report.tcl
@@ -62,7 +63,7 @@ $(if $(wildcard $(RESULTS)/4_cts.odb),,$(shell rm -f $(STAMPS)/cts.done))
 $(if $(wildcard $(RESULTS)/5_route.odb),,$(shell rm -f $(STAMPS)/route.done))
 $(if $(wildcard $(RESULTS)/6_final.gds),,$(shell rm -f $(STAMPS)/final.done))
 
-.PHONY: test function xcheck scan-check picture synth floorplan place check-place early clean FORCE
+.PHONY: test function xcheck scan-check scan-selftest picture synth floorplan place check-place early clean FORCE
 FORCE:
 
 synth: $(STAMPS)/synth.done
@@ -162,15 +163,27 @@ function:
 xcheck:
 	BUILD_DIR=$(BUILD) bash scripts/xcheck.sh
 
-# Scan chains stitched on a copy of the placed design, then shifted through in Icarus
+# Shift through the chains that placement stitched, in Icarus
 scan-check: $(STAMPS)/place.done
 	mkdir -p $(BUILD)/scan
-	ODB=$(RESULTS)/3_place.odb OUT_ODB=$(BUILD)/scan/3_place_stitched.odb CHAINS=$(BUILD)/scan/scan_chains.txt \
-		$(OPENROAD) -exit -no_splash scripts/scan_stitch.tcl | tee $(BUILD)/scan/stitch.log
-	echo 'read_db $(BUILD)/scan/3_place_stitched.odb; write_verilog $(BUILD)/scan/stitched.v' > $(BUILD)/scan/netlist.tcl
+	echo 'read_db $(RESULTS)/3_place.odb; write_verilog $(BUILD)/scan/stitched.v' > $(BUILD)/scan/netlist.tcl
 	$(OPENROAD) -exit -no_splash $(BUILD)/scan/netlist.tcl
-	$(PYTHON) scripts/scan_shift.py --netlist $(BUILD)/scan/stitched.v --chains $(BUILD)/scan/scan_chains.txt \
+	$(PYTHON) scripts/scan_shift.py --netlist $(BUILD)/scan/stitched.v --chains $(RESULTS)/scan_chains.txt \
 		--work $(BUILD)/scan/shift | tee $(BUILD)/scan/shift.log
+
+# Show that a chain cut at its twelfth flop fails the shift
+scan-selftest: $(STAMPS)/place.done
+	mkdir -p $(BUILD)/scan
+	echo 'read_db $(RESULTS)/3_place.odb; write_verilog $(BUILD)/scan/stitched.v' > $(BUILD)/scan/netlist.tcl
+	$(OPENROAD) -exit -no_splash $(BUILD)/scan/netlist.tcl
+	$(PYTHON) tests/cases/scan_shift/break_chain.py $(RESULTS)/scan_chains.txt $(BUILD)/scan/stitched.v \
+		$(BUILD)/scan/broken.v
+	if $(PYTHON) scripts/scan_shift.py --netlist $(BUILD)/scan/broken.v --chains $(RESULTS)/scan_chains.txt \
+		--work $(BUILD)/scan/broken > $(BUILD)/scan/broken.log 2>&1; then
+		echo "scan-selftest: FAIL, the cut chain shifted clean"; exit 1
+	fi
+	grep -E 'chain +3 .*FAIL' $(BUILD)/scan/broken.log
+	echo "scan-selftest: PASS, the cut in chain 3 was caught"
 
 # Layout picture of the placed design for the README
 picture: $(STAMPS)/place.done

@@ -1,6 +1,7 @@
 # Scan chain stitching
 
-read_db $::env(ODB)
+# Read a database when run alone, or stitch the flow's open design
+if {[info exists ::env(ODB)]} { read_db $::env(ODB) }
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 
@@ -250,5 +251,8 @@ for {set chain 0} {$chain < 16} {incr chain} {
 }
 puts "scan_stitch: $dropped_ties tie cells removed"
 
-write_db $::env(OUT_ODB)
-puts "scan_stitch: wrote $::env(OUT_ODB) and $::env(CHAINS)"
+if {[info exists ::env(OUT_ODB)]} {
+    write_db $::env(OUT_ODB)
+    puts "scan_stitch: wrote $::env(OUT_ODB)"
+}
+puts "scan_stitch: wrote $::env(CHAINS)"

@@ -133,3 +133,26 @@ reason = "u[3:0] and v[3:0] of lanes 1 to 7 select a texel inside a region of at
 what = "unread_input"
 names = ["axi_bid"]
 reason = "every write uses AXI ID 0, so the response ID carries nothing that the block needs"
+
+[[allow]]
+what = "constant_output"
+names = ["axi_awlen", "axi_awsize", "axi_awburst", "axi_awid", "axi_awcache", "axi_awprot", "axi_wstrb", "axi_wlast"]
+reason = "every write is a single full-width INCR beat with ID 0, normal non-cacheable bufferable and unprivileged, so these AXI fields are tied as the interface section of the specification states"
+
+# clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_writeback_queue.u_arbiter.core_stop", "u_writeback_queue.u_arbiter.flush_pending", "u_writeback_queue.u_arbiter.write_pointer", "u_writeback_queue.u_writer.flush_ack", "u_writeback_queue.u_writer.read_pointer", "u_writeback_queue.u_writer.stop_ack", "u_writeback_queue.u_writer.stop_request"]
+reason = "write and read pointers of the eviction queue cross in Gray code, and the stop and flush requests and their acknowledges are levels held until the other side answers, each through a two-flop synchroniser"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_fab_n"]
+to = ["u_fab_reset.stage1", "u_fab_reset.stage2"]
+reason = "rst_fab_n is asserted asynchronously and released through the clk_fab reset synchroniser"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_core_reset.stage1", "u_core_reset.stage2"]
+reason = "rst_core_n is asserted asynchronously and released through the clk_core reset synchroniser"
