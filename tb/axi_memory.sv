@@ -79,6 +79,24 @@ module axi_memory (
     axi_wready <= int'($urandom_range(99)) < w_ready_percent;
   end
 
+  // Start the outputs idle, because rst_n is low from time zero without an edge and the reset branch acts only at
+  // the first clock edge, where the bench already samples them.
+  initial begin
+    axi_awready = 1'b0;
+    axi_wready = 1'b0;
+    axi_bvalid = 1'b0;
+    axi_bresp = 2'b00;
+    write_valid = 1'b0;
+    write_address = '0;
+    write_data = '0;
+    aw_waiting = 1'b0;
+    aw_held = '0;
+    w_waiting = 1'b0;
+    w_held = '0;
+    outstanding = 0;
+  end
+
+  // clear the statistics
   initial begin
     outstanding_peak = 0;
     writes = 0;

@@ -410,7 +410,7 @@ module sfb_counter_tb;
     end
 
     // check each write as the fabric pairs its address and data
-    if (write_valid) begin
+    if (rst_fab_n && write_valid) begin
       write_t write;
       string mismatch;
       write.address = write_address;
