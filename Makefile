@@ -63,7 +63,7 @@ $(if $(wildcard $(RESULTS)/4_cts.odb),,$(shell rm -f $(STAMPS)/cts.done))
 $(if $(wildcard $(RESULTS)/5_route.odb),,$(shell rm -f $(STAMPS)/route.done))
 $(if $(wildcard $(RESULTS)/6_final.gds),,$(shell rm -f $(STAMPS)/final.done))
 
-.PHONY: test function xcheck scan-check scan-selftest picture synth floorplan place check-place early clean FORCE
+.PHONY: test function xcheck scan-check scan-selftest picture synth floorplan place check-place early conformance conformance-selftest handoff clean FORCE
 FORCE:
 
 synth: $(STAMPS)/synth.done
@@ -197,6 +197,62 @@ check-place: $(STAMPS)/place.done
 
 early: $(STAMPS)/place.done
 	$(SIGNOFF) run signoff/sfb_counter.toml -j $(NUM_CORES) --early $(RESULTS)/3_place.odb --out $(BUILD)/signoff-early
+
+# Conformance report on the routed database
+conformance: $(STAMPS)/final.done
+	mkdir -p $(BUILD)/conformance
+	ODB=$(RESULTS)/6_final.odb RULES=$(RULES) OUT=$(BUILD)/conformance/report.txt \
+		$(OPENROAD) -exit -no_splash -threads 1 scripts/conformance.tcl | tee $(BUILD)/conformance/log.txt
+
+# Show that a strap laid on a reserved track fails the report
+conformance-selftest: $(STAMPS)/place.done
+	mkdir -p $(BUILD)/conformance
+	ODB=$(RESULTS)/3_place.odb RULES=$(RULES) OUT_ODB=$(BUILD)/conformance/bad.odb \
+		$(OPENROAD) -exit -no_splash tests/cases/conformance/reserved_strap.tcl
+	if ODB=$(BUILD)/conformance/bad.odb RULES=$(RULES) OUT=$(BUILD)/conformance/bad_report.txt \
+		$(OPENROAD) -exit -no_splash -threads 1 scripts/conformance.tcl > $(BUILD)/conformance/bad_log.txt 2>&1; then
+		echo "conformance-selftest: FAIL, the bad database passed"; exit 1
+	fi
+	grep 'reserved-tracks FAIL' $(BUILD)/conformance/bad_report.txt
+	echo "conformance-selftest: PASS, the strap on a reserved track was caught"
+
+# Hand-off views
+HANDOFF := $(BUILD)/handoff
+HANDOFF_ODB ?= $(RESULTS)/6_final.odb
+HANDOFF_SPEF ?= $(RESULTS)/6_final.spef
+HANDOFF_CORNERS ?= SS TT FF
+LIB_NLDM := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+MACRO_LIBS := $(LIB_NLDM)/fakeram_256x64.lib $(LIB_NLDM)/fakeregfile_64x64.lib
+HANDOFF_VIEW = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 ODB=$(HANDOFF_ODB) $(OPENROAD) -exit -no_splash \
+	-threads $(NUM_CORES) scripts/handoff_views.tcl
+
+# Time each corner in a session of its own, with that corner's libraries alone, because with several corners loaded
+# the fast model gets the slow clock-to-output. The SPEF is the same at every corner, since the kit's extraction rules
+# hold one RC model.
+handoff:
+	mkdir -p $(HANDOFF)
+	test -s $(HANDOFF_ODB)
+	for corner in $(HANDOFF_CORNERS); do
+		corner_libs="$$(ls $(LIB_NLDM)/asap7sc7p5t_*_LVT_$${corner}_nldm_2* \
+			$(LIB_NLDM)/asap7sc7p5t_*_SLVT_$${corner}_nldm_2*) $(MACRO_LIBS)"
+		spef=$(HANDOFF)/sfb_counter_$${corner,,}.spef
+		rm -f $$spef
+		if [ -s $(HANDOFF_SPEF) ]; then cp $(HANDOFF_SPEF) $$spef; fi
+		VIEW=lib CORNER=$${corner,,} LIB_FILES="$$corner_libs" SPEF=$$spef SDC=constraints/sfb_counter_views.sdc \
+			OUT=$(HANDOFF)/sfb_counter_$${corner,,}.lib $(HANDOFF_VIEW) | tee $(HANDOFF)/lib_$${corner,,}.log
+	done
+	VIEW=sdc CORNER=ss LIB_FILES="$$(ls $(LIB_NLDM)/asap7sc7p5t_*_LVT_SS_nldm_2* $(LIB_NLDM)/asap7sc7p5t_*_SLVT_SS_nldm_2*) \
+		$(MACRO_LIBS)" SPEF=$(HANDOFF)/sfb_counter_ss.spef SDC=constraints/sfb_counter_func.sdc \
+		OUT=$(HANDOFF)/sfb_counter.sdc $(HANDOFF_VIEW) | tee $(HANDOFF)/sdc.log
+	VIEW=lef OUT=$(HANDOFF)/sfb_counter.lef $(HANDOFF_VIEW) | tee $(HANDOFF)/lef.log
+	cp $(dir $(HANDOFF_ODB))6_final.gds $(dir $(HANDOFF_ODB))6_final.v $(HANDOFF)/
+	echo "handoff: checking that every view is there"
+	for corner in $(HANDOFF_CORNERS); do
+		grep -Eq 'cell *\( *"?sfb_counter"? *\)' $(HANDOFF)/sfb_counter_$${corner,,}.lib
+	done
+	grep -q '^MACRO sfb_counter' $(HANDOFF)/sfb_counter.lef
+	test -s $(HANDOFF)/sfb_counter.sdc && test -s $(HANDOFF)/6_final.gds && test -s $(HANDOFF)/6_final.v
+	echo "handoff: views written to $(HANDOFF)"
 
 clean:
 	rm -rf $(BUILD)/flow $(STAMPS) $(RULES) $(BUILD)/signoff-early $(BUILD)/signoff-function $(BUILD)/check_floorplan.log
