@@ -32,7 +32,7 @@ ORFS = $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Makefile \
 	PROJECT_DIR=$(CURDIR) BUILD_DIR=$(BUILD) RTL_FILES="$(RTL_FILES)" NUM_CORES=$(NUM_CORES)
 
 SYNTH_INPUTS := $(RTL_FILES)
-FLOORPLAN_INPUTS := $(wildcard constraints/*.sdc) flow/scan_swap.tcl flow/floorplan_size.tcl flow/pins.tcl \
+FLOORPLAN_INPUTS := $(filter-out constraints/sfb_counter_views.sdc,$(wildcard constraints/*.sdc)) flow/scan_swap.tcl flow/floorplan_size.tcl flow/pins.tcl \
 	flow/floorplan.tcl flow/reserved_tracks.tcl flow/padding.tcl flow/macros.tcl flow/pdn.tcl flow/pdn_check.tcl \
 	scripts/manufacturing_rules.py
 PLACE_INPUTS := flow/padding.tcl flow/scan_stitch.tcl scripts/scan_stitch.tcl scripts/clock_trace.tcl \
@@ -63,7 +63,7 @@ $(if $(wildcard $(RESULTS)/4_cts.odb),,$(shell rm -f $(STAMPS)/cts.done))
 $(if $(wildcard $(RESULTS)/5_route.odb),,$(shell rm -f $(STAMPS)/route.done))
 $(if $(wildcard $(RESULTS)/6_final.gds),,$(shell rm -f $(STAMPS)/final.done))
 
-.PHONY: test function xcheck scan-check scan-selftest picture synth floorplan place check-place early conformance conformance-selftest handoff clean FORCE
+.PHONY: test function xcheck scan-check scan-selftest picture synth floorplan place check-place early conformance conformance-selftest handoff signoff clean FORCE
 FORCE:
 
 synth: $(STAMPS)/synth.done
@@ -253,6 +253,11 @@ handoff:
 	grep -q '^MACRO sfb_counter' $(HANDOFF)/sfb_counter.lef
 	test -s $(HANDOFF)/sfb_counter.sdc && test -s $(HANDOFF)/6_final.gds && test -s $(HANDOFF)/6_final.v
 	echo "handoff: views written to $(HANDOFF)"
+
+# Everything from a clean checkout: the flow to GDS, the whole sign-off run and the own checks
+signoff: final
+	$(MAKE) xcheck check-place scan-check scan-selftest conformance conformance-selftest handoff
+	$(SIGNOFF) run signoff/sfb_counter.toml -j $(NUM_CORES) --out $(BUILD)/signoff
 
 clean:
 	rm -rf $(BUILD)/flow $(STAMPS) $(RULES) $(BUILD)/signoff-early $(BUILD)/signoff-function $(BUILD)/check_floorplan.log

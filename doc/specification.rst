@@ -341,3 +341,28 @@ At 16 the flops exceed the scan budget of 12,000 on ``clk_core``, so 16 is out. 
 50,000 cells, so the block is built with ``COALESCE_WINDOW`` at 4. Each level then sorts the two halves of a beat in two
 networks of four side by side, and a line named by both halves of a beat reaches its bank twice. The flow's own synthesis
 (``-noabc``, timing-driven sizing later) gives more cells for the same logic, as listed in ``runs/``.
+
+RTL freeze and outline
+----------------------
+
+The RTL is frozen at the commit that declares it in the README. Any later RTL change needs a reason from a report, a
+review or a failing test, and is listed in ``runs/`` with that reason.
+
+The outline is derived from the frozen netlist and then fixed in the floorplan script. After the scan flops are swapped
+in, the standard cells take 10,766.2 um^2 and the nine SRAMs 5,852.0 um^2, so a core at 46% utilization needs about
+36,126 um^2. A 1.6:1 die with a 2.16 um margin on every side, rounded to whole rows of 0.27 um and whole sites of
+0.054 um, gives
+
+.. list-table:: Outline
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Die
+     - 246.240 x 153.900 um (1.6000:1)
+   * - Core
+     - 241.920 x 149.580 um, 554 rows of 4,480 sites
+   * - Starting utilization
+     - 45.92%
+
+The core is 36.3 um wider than the 205.76 um that the bank row needs, so the row keeps its channels.

@@ -5,8 +5,6 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set micron [$block getDbUnitsPerMicron]
 
-set utilization 0.46
-set aspect 1.6
 set margin 2.16
 set site_width 0.054
 set row_height 0.27
@@ -32,18 +30,11 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
 }
 
-# Solve (aspect * H - 2 margin) (H - 2 margin) = area for the die height H
-set core_target [expr {($cell_area + $macro_area) / $utilization}]
-set a $aspect
-set b [expr {-2.0 * $margin * ($aspect + 1.0)}]
-set c [expr {4.0 * $margin * $margin - $core_target}]
-set die_height [expr {(-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
-
-# Round the core to whole rows and sites
-set core_height [expr {round(($die_height - 2 * $margin) / $row_height) * $row_height}]
-set die_height [expr {$core_height + 2 * $margin}]
-set core_width [expr {round(($aspect * $die_height - 2 * $margin) / $site_width) * $site_width}]
-set die_width [expr {$core_width + 2 * $margin}]
+# Fix the outline of the frozen netlist: 1.6:1 at 46% utilization, derived in the specification
+set die_width 246.240
+set die_height 153.900
+set core_width [expr {$die_width - 2 * $margin}]
+set core_height [expr {$die_height - 2 * $margin}]
 set core_area [expr {$core_width * $core_height}]
 
 # Check that the bank row fits with its narrowest channels and slot

@@ -81,7 +81,7 @@ named in the first column.
      - 0 (router)
      - 97,498 instances, 47.5%
    * - ``signoff-1`` (:doc:`signoff-1`)
-     - this record's commit
+     - ``6b995c5``
      - GDS, whole sign-off run (FAIL)
      - -26.6 / clk_fab met
      - -1,055
@@ -89,3 +89,12 @@ named in the first column.
      - 0
      - 11 (V7.M7.EN.1)
      - 96,812 instances, 47.3%
+   * - ``signoff-2`` (:doc:`signoff-2`)
+     - ``7ed09c8``
+     - GDS, whole sign-off run in func and shift (FAIL)
+     - -22.3 / +416.3
+     - -1,217
+     - +6.2 / +13.6
+     - 0
+     - 13 (V7.M7.EN.1)
+     - 93,014 instances, 47.2%

@@ -156,3 +156,12 @@ scheme = "reset"
 from = ["rst_core_n"]
 to = ["u_core_reset.stage1", "u_core_reset.stage2"]
 reason = "rst_core_n is asserted asynchronously and released through the clk_core reset synchroniser"
+
+# scan ports in func, where scan_enable holds them idle, keep the budget that the SDC gives them in shift
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5.0

@@ -39,20 +39,33 @@ lock,design,bench,coverage,mutants` on the same RTL. The table of runs is `runs/
 | Setup and hold after clock tree and global route | not negative | setup +0.1 ps (SS), hold +15.0 ps (FF) | cts-1 |
 | Global-route overflow | none | 0 | cts-1 |
 | Routed setup and hold, extracted | not negative | setup -19.1 ps clk_core (SS), hold +8.4 ps (FF), router violations 0 | route-1 |
-| Static IR drop | within 2% per rail | not run yet | |
-| DRC, LVS, sign-off timing in both modes, power | as `signoff` judges | not run yet | |
+| Static IR drop | within 2% per rail | VDD 2.052% (miss) | signoff-2 |
+| Whole sign-off, func and shift | SIGNOFF PASS | FAIL, 22 checks pass, misses in `signoff/pending` | signoff-2 |
 
 ## Status
 
-The design is **not signed off**. The RTL, the testbench and the flow through placement are in place, and the placed
-design meets the trial timing figure at SS in `func`. A first clock tree and global route (run `cts-1`) meet setup, hold,
-skew and insertion, and the first detailed route (run `route-1`) ended with no router violation, a GDS, and 19 ps of setup
-missing at SS after extraction. Scan stitching as a flow stage, the whole `signoff run` in both modes, the
-conformance report, IR drop and the hand-off views are still to come, so the design has no sign-off verdict yet. Three
-mutants survive, for reasons given in `doc/verification.rst`. The locked sign-off limits are copied unchanged into
-`signoff/sfb_counter.limits.toml`.
+The design is **not signed off**. **RTL freeze** is declared at this commit: later RTL changes need a reason from a
+report, a review or a failing test. The outline is fixed in `flow/floorplan_size.tcl` at 246.240 x 153.900 um (1.6:1,
+45.92% starting utilization), derived in the specification under *RTL freeze and outline*.
+
+The whole `signoff run` in `func` and `shift` on the routed, stitched design (run `signoff-2`, commit `7ed09c8`) passed 22
+checks and failed six: slack (-22.3 ps setup at SS in func, 176 endpoints), ir (VDD 2.052%), drc (13 V7.M7.EN.1
+markers), rtl (register naming of flattened arrays, and an unreset valid bit), electrical (no buffer on `scan_out`), and
+sdc, which a `func` entry for the scan ports has since fixed (`--only sdc` passes, 23 of 23). Every open miss is listed
+in `signoff/pending` with its figure and cause. The conformance report fails on the routed database (clock wire off its
+layers, patches counted on reserved tracks). Three mutants survive, for reasons given in `doc/verification.rst`. The
+locked sign-off limits are copied unchanged into `signoff/sfb_counter.limits.toml`.
+
+Routed figures of `signoff-2` at SS: clk_core skew 48.2 ps and insertion 264.6 to 312.8 ps (own script), hold +1.1 ps
+at sign-off, 93,014 instances, 47.2% utilization, 0 global-route overflow, 0 router violations. The routed picture is
+`doc/images/routed.png`.
 
 The block is flat, so flat timing across a hierarchy does not apply.
+
+Own checks: `make scan-check` and `make scan-selftest` (shift through every chain, and a cut chain caught),
+`make xcheck` (four-state reset check), `make check-place` (utilization, SLVT share, floorplan and scan targets), the
+clock report in every stage after the clock tree (skew and insertion), and `make conformance` with
+`make conformance-selftest` (a strap laid on a reserved track is caught).
 
 ## Tools
 
@@ -68,8 +81,12 @@ SIGNOFF PASS is signed off), OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME`
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final` | Flow stages; each is redone only when the content of its inputs changes |
 | `make check-place` | Holds the placed design to the floorplan and scan targets |
 | `make xcheck` | Four-state simulation in Icarus: no control output unknown after reset |
-| `make scan-check` | Stitches the scan chains on a copy of the placed design and shifts through every chain |
+| `make scan-check` | Shifts through every chain that placement stitched |
 | `make picture` | Redraws `doc/images/placed.png` from the placed database |
 | `make early` | `signoff run --early` on the placed database |
+| `make conformance`, `make conformance-selftest` | Conformance report on the routed database, and its failing case |
+| `make scan-selftest` | Cuts chain 3 in the stitched netlist and expects the shift to fail |
+| `make handoff` | GDS, netlist, LEF abstract, SDC, and Liberty and SPEF for SS, TT and FF, one session a corner |
+| `make signoff` | Rebuilds everything from a clean checkout to GDS, runs the whole `signoff run` and the own checks |
 
 Builds go to `build/`. Make it a link to a cache folder if you want results to survive a fresh checkout.
