@@ -542,8 +542,11 @@ module sfb_counter_tb;
     @(taken);
   endtask
 
-  // Drive a new offer at once, so that a beat handed over at the edge that took the last one leaves no gap
-  always @(offer_serial) begin
+  // Drive a new offer at once, so that a beat handed over at the edge that took the last one leaves no gap. Only a
+  // beat that send() hands over is driven: the block also ran once at time zero, and drove tex_valid with the
+  // unset offer, which a random power-up state filled with lanes that the core then counted (workload, gate-level
+  // simulation at one random power-up state in run signoff-3).
+  always @(offer_serial) if (offering) begin
     logic [23:0] map;
     logic [103:0] u;
     logic [103:0] v;
@@ -570,8 +573,10 @@ module sfb_counter_tb;
     tex_valid <= 1'b1;
   end
 
-  // Retire the offer at the edge that transfers it
+  // Retire the offer at the edge that transfers it. Every transfer must be of a beat that send() offered.
   always @(posedge clk_core) begin
+    if (tex_valid && tex_ready && rst_core_n && !offering)
+      fail("a beat was transferred that no send() offered");
     if (offering && $realtime > offer_time) begin
       send_cycles++;
       if (tex_valid && tex_ready) begin
