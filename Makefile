@@ -39,7 +39,7 @@ PLACE_INPUTS := flow/padding.tcl flow/scan_stitch.tcl scripts/scan_stitch.tcl sc
 	flow/place_connect.tcl flow/place_report.tcl
 CTS_INPUTS := flow/padding.tcl flow/cts_setup.tcl flow/cts_repair.tcl flow/clock_balance.tcl flow/stage_report.tcl \
 	scripts/clock_report.tcl
-ROUTE_INPUTS := flow/padding.tcl flow/route_setup.tcl flow/route_report.tcl flow/stage_report.tcl scripts/clock_report.tcl
+ROUTE_INPUTS := flow/padding.tcl flow/clock_classes.tcl flow/clock_guides.tcl flow/route_setup.tcl flow/route_report.tcl flow/stage_report.tcl scripts/clock_report.tcl
 ECO_INPUTS := flow/eco.tcl flow/padding.tcl flow/route_setup.tcl flow/final_setup.tcl flow/stage_report.tcl
 FINAL_INPUTS := flow/final_setup.tcl flow/final_report.tcl flow/stage_report.tcl scripts/clock_report.tcl
 

@@ -68,6 +68,12 @@ Every run also checks the ports: valid held until ready, AWID 0, at most 32 outs
 core reset, and the AXI handshake outputs low at once when ``rst_fab_n`` falls. Each of these checks was seen failing on a
 deliberately broken copy of the RTL.
 
+Every transfer must also be of a beat that the stream driver was given. Until commit 89ae0d6 the driver ran once at
+time zero and put its unset offer on ``tex_valid``: at a zero start the two beats that the core took carried no lane,
+but at a random power-up state (Verilator's ``+verilator+rand+reset+2``, seed 1) they carried lanes that the core
+counted, and ``workload`` met an eviction in its measured section (gate-level simulation of run signoff-3, and the RTL
+bench at that state). The check fails the old driver at 270.5 ns, on the first cycle of ``tex_ready``.
+
 No-stall watch
 --------------
 
@@ -148,14 +154,20 @@ Known weaknesses
   line at both levels. Its measured window has one seed, one region size (16 texels), and mips 0 to 3 only.
 - The warm-up of ``workload_split`` starts while its two base settings are still being applied, so the watch does not
   judge it.
-- Gate-level simulation, equivalence and the scan shift simulation have not been run yet.
+- The RTL's immediate assertions are disabled by the bank's synchronised reset only. At a random power-up state
+  (``+verilator+rand+reset+2 +verilator+seed+2``) that reset starts high, and the assertion on the walk index in
+  ``bank_controller`` fails at 1 ns, before the reset arrives, in ``workload`` and ``workload_split``. Seeds 1 and 3
+  pass. Only RTL simulation at random power-up meets this; the gate-level runs of the sign-off command carry no
+  assertions.
 
 Own checks
 ----------
 
 ``make check-place`` holds the placed design to the floorplan and scan targets. It was seen failing on a copy of the
 database with bank 2 rotated to R0 (orientation, channel and halo failures) and on the database of run ``place-2``, whose
-repair cells had their supply pins on no net (``runs/place-3.rst``).
+repair cells had their supply pins on no net (``runs/place-3.rst``). Its check of the die against the frozen outline
+failed on a copy of run signoff-3's placed database whose die was widened to 248.400 x 155.250 um, the same 1.6:1
+aspect, which the aspect check passed.
 
 ``make xcheck`` (``scripts/xcheck.sh`` with ``tests/xcheck_tb.sv``) simulates the RTL in Icarus with four-state values:
 both resets low for 16 cycles and released up to 11 ns apart in either order, SRAM contents unknown, inputs idle or random,

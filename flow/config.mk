@@ -61,6 +61,10 @@ export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(SFB_FLOW)/cts_repair.tcl
 export HOLD_SLACK_MARGIN = 15
+# Repair slew to 10% under the limit on estimated wires: run signoff-3 read a 112-pin net in bank 1 at 0.3316 ns at FF
+# after extraction, 3.6% over the 0.32 ns limit, where placement estimates had it within
+export SLEW_MARGIN = 10
+export CAP_MARGIN = 0
 # Repair setup past zero by the gap between estimated and extracted timing seen in runs cts-1 and route-1 (about 20 ps)
 export SETUP_SLACK_MARGIN = 20
 

@@ -54,8 +54,10 @@ set before [instance_state $block]
 # that it rebuffers, and without it the unbuffer move crashed (signal 11 in getPinGridPositions, run signoff-3)
 global_route -start_incremental
 
-# Repair setup first, then hold without giving back the setup margin. Nets that the repair changes are timed on
-# global-route estimates until they are routed and extracted again.
+# Repair slew and capacitance on the extracted wires first: placement estimates left a 112-pin net in bank 1 over the
+# slew limit at FF (run signoff-3, 0.3316 ns). Then repair setup, then hold without giving back the setup margin.
+# Nets that the repair changes are timed on global-route estimates until they are routed and extracted again.
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
 repair_timing -setup -setup_margin $setup_margin -verbose
 repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin -verbose
 
@@ -82,22 +84,44 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# Collect the nets, old and new, of every instance that was added, removed, resized, moved or connected anew
+# The nets, old and new, of every instance that was added, removed, resized, moved or connected anew between two
+# states. An instance that only changed connections touches only the nets of the pins that changed, since a buffer put
+# on a 112-pin net changes the connection of every load but moves none of them.
+proc changed_nets {before after} {
+    set touched [dict create]
+    dict for {name state} $after {
+        if {[dict exists $before $name] && [dict get $before $name] eq $state} continue
+        if {[dict exists $before $name] && [lrange [dict get $before $name] 0 2] eq [lrange $state 0 2]} {
+            set old_pins [dict create {*}[lindex [dict get $before $name] 3]]
+            set new_pins [dict create {*}[lindex $state 3]]
+            foreach pin [lsort -unique [concat [dict keys $old_pins] [dict keys $new_pins]]] {
+                set old_net [expr {[dict exists $old_pins $pin] ? [dict get $old_pins $pin] : ""}]
+                set new_net [expr {[dict exists $new_pins $pin] ? [dict get $new_pins $pin] : ""}]
+                if {$old_net eq $new_net} continue
+                if {$old_net ne ""} { dict set touched $old_net 1 }
+                if {$new_net ne ""} { dict set touched $new_net 1 }
+            }
+            continue
+        }
+        foreach {pin net} [lindex $state 3] { dict set touched $net 1 }
+        if {[dict exists $before $name]} {
+            foreach {pin net} [lindex [dict get $before $name] 3] { dict set touched $net 1 }
+        }
+    }
+    dict for {name state} $before {
+        if {[dict exists $after $name]} continue
+        foreach {pin net} [lindex $state 3] { dict set touched $net 1 }
+    }
+    return $touched
+}
+
+# Collect the touched nets
 set after [instance_state $block]
 set changed 0
-set touched [dict create]
 dict for {name state} $after {
-    if {[dict exists $before $name] && [dict get $before $name] eq $state} continue
-    incr changed
-    foreach {pin net} [lindex $state 3] { dict set touched $net 1 }
-    if {[dict exists $before $name]} {
-        foreach {pin net} [lindex [dict get $before $name] 3] { dict set touched $net 1 }
-    }
+    if {![dict exists $before $name] || [dict get $before $name] ne $state} { incr changed }
 }
-dict for {name state} $before {
-    if {[dict exists $after $name]} continue
-    foreach {pin net} [lindex $state 3] { dict set touched $net 1 }
-}
+set touched [changed_nets $before $after]
 set nets {}
 foreach name [dict keys $touched] {
     set net [$block findNet $name]
@@ -110,6 +134,38 @@ foreach net $nets {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_4_eco_congestion.rpt
+
+# The routed database keeps every net's guides, and the detailed router routes each net that has guides again, over
+# its old wires (run signoff-3's ECO: 2.26 million violations at 60% of the first pass). Only the touched nets keep
+# their guides, so the router leaves the others as they are.
+# A cleared net's guides are kept aside, for a net that the router must route again (DRT-1231 below).
+set cleared 0
+set ::saved_guides [dict create]
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [dict exists $touched [$net getName]] || [$net getWire] eq "NULL"} continue
+    set guides {}
+    foreach guide [$net getGuides] {
+        set box [$guide getBox]
+        lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+                            [$guide isCongested]]
+    }
+    if {[llength $guides]} {
+        dict set ::saved_guides [$net getName] $guides
+        $net clearGuides
+        incr cleared
+    }
+}
+puts "eco: guides cleared on $cleared untouched routed nets"
+
+# Give a cleared net its guides back
+proc restore_guides {net} {
+    if {![dict exists $::saved_guides [$net getName]]} return
+    foreach guide [dict get $::saved_guides [$net getName]] {
+        lassign $guide layer via_layer x0 y0 x1 y1 congested
+        odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] $congested
+    }
+    dict unset ::saved_guides [$net getName]
+}
 
 # Route the touched nets in detail. A pin that the router finds without an access point (DRT-1231) can lie on an
 # untouched net, so that net loses its wires too and the router runs again.
@@ -131,15 +187,30 @@ for {set attempt 1} {1} {incr attempt} {
         if {$term eq "NULL" || [$term getNet] eq "NULL"} { error "eco: no net found for pin $pin" }
         set net [$term getNet]
         if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        restore_guides $net
         puts "eco: rerouting [$net getName] for pin $pin"
     }
 }
 set violations [drt::detailed_route_num_drvs]
 puts "eco: detailed routing left $violations violations"
 
-# Repair antennas on the new wires
+# Repair antennas on the new wires. Only the nets of cells that the repair added or moved are routed again: every
+# other net loses its guides, since the router would route a net with guides over its own wires.
 if {[check_antennas]} {
+    set before_antennas [instance_state $block]
     repair_antennas
+    set diode_nets [changed_nets $before_antennas [instance_state $block]]
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        if {[dict exists $diode_nets [$net getName]]} {
+            if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+            restore_guides $net
+            if {![llength [$net getGuides]]} { error "eco: net [$net getName] has an antenna repair and no guides" }
+        } elseif {[$net getWire] ne "NULL" && [llength [$net getGuides]]} {
+            $net clearGuides
+        }
+    }
+    puts "eco: antenna repair reroutes [dict size $diode_nets] nets"
     detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
     set violations [drt::detailed_route_num_drvs]
     check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log

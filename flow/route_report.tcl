@@ -3,18 +3,11 @@
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 
-# Sort the clock nets into leaves, which reach a register or SRAM, and trunk nets, which reach only buffers and gates
-set leaves {}
-set trunks {}
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} continue
-    set leaf 0
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} continue
-        if {![regexp {^(BUF|INV|CKINV|HB|ICG)} [[[$iterm getInst] getMaster] getName]]} { set leaf 1 }
-    }
-    if {$leaf} { lappend leaves $net } else { lappend trunks $net }
-}
+# Move clock guides onto their class's layers, then report them by class
+source $::env(SFB_FLOW)/clock_guides.tcl
+set classes [clock_net_classes $block]
+set leaves [dict get $classes leaf]
+set trunks [dict get $classes trunk]
 
 # Sum a net's guide wire by layer. A guide is one global routing cell wide, so its length beyond its width is wire,
 # and the square guides of a pin's via stack carry none.
