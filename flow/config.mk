@@ -78,9 +78,9 @@ export POST_GLOBAL_ROUTE_TCL = $(SFB_FLOW)/route_report.tcl
 export ECO_SETUP_MARGIN = 8
 export ECO_HOLD_MARGIN = 8
 
-# Report only. In run signoff-3 the repair itself worked (21 cells, setup -3.6 to +8.7 ps), but the incremental
-# detailed route that followed counted 2.2 million violations at 60% of its first pass and was stopped.
-export ECO_REPAIR = 0
+# Repair and route again. In run signoff-3 the incremental detailed route counted 2.2 million violations at 60% of its
+# first pass, because every net kept its guides; flow/eco.tcl now clears the guides of the nets it does not touch.
+export ECO_REPAIR = 1
 
 # finishing
 export GDS_ALLOW_EMPTY = fake.*
