@@ -78,9 +78,10 @@ export POST_GLOBAL_ROUTE_TCL = $(SFB_FLOW)/route_report.tcl
 export ECO_SETUP_MARGIN = 8
 export ECO_HOLD_MARGIN = 8
 
-# Repair and route again. In run signoff-3 the incremental detailed route counted 2.2 million violations at 60% of its
-# first pass, because every net kept its guides; flow/eco.tcl now clears the guides of the nets it does not touch.
-export ECO_REPAIR = 1
+# Report only. With only the touched nets' guides left (52 nets, 788 wires in track assignment), the release run's
+# incremental detailed route still counted 1,427,490 violations at 30% of its first pass, as in run signoff-3, so the
+# count comes from the untouched wires as the router reads them back. It was stopped; the cause is not found.
+export ECO_REPAIR = 0
 
 # finishing
 export GDS_ALLOW_EMPTY = fake.*
