@@ -194,13 +194,13 @@ shape of any net on them, and the abstract leaves a slot of the track's half wid
 side of every reserved centre. The rest of M1 to M7 is obstructed over the block. Route your nets across the block on
 those tracks only, and vertically.
 
-Figures from run signoff-3
---------------------------
+Figures from the release run
+----------------------------
 
-These figures come from run ``signoff-3`` (``runs/signoff-3.rst``), the best routed database so far, which is not signed
-off. No release run has been made. Insertion delays are the sign-off run's mean clock arrival at the registers. The
-arcs are those of the Liberty views that ``make handoff`` wrote from that database, each within 6 ps of static timing at
-its corner (``make handoff-check``).
+These figures come from the release run ``release-1`` (``runs/release-1.rst``), whose database is not signed off. Insertion
+delays are the sign-off run's mean clock arrival at the port registers. The arcs are those of the Liberty views that
+``make handoff`` wrote from that database, each within 6 ps of static timing at its corner (``make handoff-check``). No
+arc in the table passes through an SRAM, so none rests on the typical-only SRAM views.
 
 .. list-table::
    :header-rows: 1
@@ -210,29 +210,29 @@ its corner (``make handoff-check``).
      - TT
      - FF
    * - mean ``clk_core`` insertion delay (ps)
-     - 267.5
-     - 200.0
-     - 161.7
+     - 267.3
+     - 199.9
+     - 161.5
    * - mean ``clk_fab`` insertion delay (ps)
-     - 142.5
-     - 105.1
-     - 84.2
+     - 142.6
+     - 105.2
+     - 84.3
    * - setup at ``tex_valid``, rise and fall (ps)
-     - -113.0, -114.7
-     - -88.2, -91.2
-     - -72.7, -75.4
+     - -112.4, -114.1
+     - -87.8, -90.8
+     - -72.3, -75.0
    * - clock to ``tex_ready``, rise and fall at 5 fF (ps)
-     - 481.6, 490.0
-     - 349.4, 358.9
-     - 274.5, 283.3
+     - 480.7, 488.9
+     - 348.4, 357.9
+     - 273.5, 282.4
    * - setup at ``axi_awready``, rise and fall (ps)
-     - 109.4, 115.9
-     - 70.2, 72.8
-     - 50.5, 51.1
+     - 109.4, 117.6
+     - 70.3, 74.4
+     - 50.3, 52.3
    * - clock to ``axi_awvalid``, rise and fall at 5 fF (ps)
-     - 363.8, 377.3
-     - 256.9, 269.7
-     - 196.3, 207.9
+     - 372.6, 385.5
+     - 262.0, 274.2
+     - 199.4, 211.3
    * - chain lengths, chains 0 to 14 and chain 15
      - 636 or 637, and 186
      -

@@ -72,7 +72,8 @@ Every transfer must also be of a beat that the stream driver was given. Until co
 time zero and put its unset offer on ``tex_valid``: at a zero start the two beats that the core took carried no lane,
 but at a random power-up state (Verilator's ``+verilator+rand+reset+2``, seed 1) they carried lanes that the core
 counted, and ``workload`` met an eviction in its measured section (gate-level simulation of run signoff-3, and the RTL
-bench at that state). The check fails the old driver at 270.5 ns, on the first cycle of ``tex_ready``.
+bench at that state). The check fails the old driver at 270.5 ns, on the first cycle of ``tex_ready``. In run
+release-1 every gate-level run passes on both netlists at all four power-up states.
 
 No-stall watch
 --------------

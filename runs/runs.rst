@@ -116,3 +116,30 @@ named in the first column.
      - 0
      - 0 beyond stock classes
      - 101,717 cells, 51.8%
+   * - ``guides-1`` (:doc:`guides-1`)
+     - ``0822907`` on signoff-3's global route
+     - detailed routing and conformance only
+     - 
+     - 
+     - 
+     - 0
+     - 0 (router)
+     - trunk 462.7 um, leaf 33.9 um off their layers
+   * - ``eco-2`` (:doc:`eco-2`)
+     - ``0822907`` on signoff-3's routed database
+     - ECO detailed routing, stopped for memory
+     - repair to +8.6 on estimates
+     - 
+     - 
+     - 
+     - not run
+     - 
+   * - ``release-1`` (:doc:`release-1`)
+     - ``57924c9`` to detailed routing, ``0c8fd1c`` from the ECO on
+     - GDS, hand-off views, whole sign-off run in func and shift (FAIL)
+     - -4.0 / +416.2
+     - -8.5
+     - +5.5 / +11.7
+     - 0
+     - 0 beyond stock classes
+     - 106,754 instances, 51.8%

@@ -11,7 +11,7 @@ evicted, saturated or flushed leave as single-beat AXI4 writes on the fabric clo
 Key to the picture: eight bank SRAMs along the north edge and the queue SRAM below them (dark grey), stream input
 (purple), weighting stage (orange), fine and coarse sort units (blue and light blue), crossbar (red), banks (green),
 writeback queue (yellow), configuration (pink), and fill, clock tree and other cells (light grey). Pairs of bank SRAMs abut, so the row shows six blocks. Drawn by `make picture-routed`
-from the routed database of run `signoff-3`.
+from the routed database of the release run `release-1`.
 
 The documents are in `doc/`: the specification (`specification.rst`), everything seen at the ports (`interface.rst`),
 the review table (`design_review.rst`), verification (`verification.rst`) and integration notes (`integration.rst`).
@@ -19,45 +19,48 @@ Runs that decided something are recorded in `runs/`, with their table in `runs/r
 
 ## Targets and results
 
-Every figure below comes from run `signoff-3` (flow of commit `d0e77de` to detailed routing, `5452d73` to GDS) and its
-whole `signoff run` in `func` and `shift`, unless the row names another run. The record is `runs/signoff-3.rst`.
+Every figure below comes from the release run `release-1` (`make signoff` from a clean checkout with an empty build
+folder: commit `57924c9` to detailed routing, `0c8fd1c` from the ECO stage on, as `runs/release-1.rst` tells) and its
+whole `signoff run` in `func` and `shift`, unless the row names another source.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Throughput, workload run | eight samples a cycle under the no-stall condition | 8.0 (19,200 samples in 2,400 cycles), bench 16 of 16 | signoff `bench` |
-| Setup at SS, `func` | not negative | -3.6 ps, 4 endpoints, TNS -9.5 ps (**miss**) | signoff `slack` |
-| Setup at SS, `shift` | not negative | +145.4 ps | signoff `slack` |
-| Hold at FF and SS, both modes | not negative with 10 ps uncertainty | +5.2 ps (FF), +26.6 ps (SS) | signoff `slack` |
-| Slew, capacitance, fanout | within Liberty and SDC limits | 20 pins over 0.32 ns at FF, worst 0.3316 ns (**miss**) | signoff `electrical` |
-| Static IR drop | within 2% per rail | 1.17% (8.2 mV) | signoff `ir` |
+| Setup at SS, `func` | not negative | -4.0 ps, 4 endpoints, TNS -8.5 ps (**miss**) | signoff `slack` |
+| Setup at SS, `shift` | not negative | +145.2 ps | signoff `slack` |
+| Hold at FF and SS, both modes | not negative with 10 ps uncertainty | +5.5 ps (FF), +28.5 ps (SS) | signoff `slack` |
+| Slew, capacitance, fanout | within Liberty and SDC limits | 28 pins over 0.32 ns at FF (worst 0.3456 ns), 8 at TT (0.3229 ns), one net (**miss**) | signoff `electrical` |
+| Static IR drop | within 2% per rail | VDD 1.17% (8.22 mV), VSS 0.58% | signoff `ir` |
 | DRC | no class beyond a stock block's | 0 | signoff `drc` |
-| LVS, equivalence, RTL match | pass | pass (rtl: 136 of 30,839 points on random cycles) | signoff `lvs`, `equiv`, `rtl` |
-| Gate-level simulation | every run passes | 22 of 24, `workload` fails at one random power-up state (**miss**) | signoff `gatesim` |
-| clk_core skew and insertion at SS | at most 80 ps and 350 ps | 64.4 ps, 252.1 to 316.5 ps | own clock report |
-| SLVT share | at most 25% of instances | 1.5% | flow report |
-| Cells | about 100,000 planned (window 8), at most 150,000 | 100,889 after flow synthesis, 101,717 placed | flow, signoff `size` |
+| LVS, equivalence, RTL match | pass | pass | signoff `lvs`, `equiv`, `rtl` |
+| Gate-level simulation | every run passes | every run passes, both netlists, four power-up states | signoff `gatesim` |
+| clk_core skew and insertion at SS | at most 80 ps and 350 ps | 64.8 ps, 251.8 to 316.5 ps | own clock report |
+| SLVT share | at most 25% of instances | 1.8% | flow report |
+| Cells | about 100,000 planned (window 8), at most 150,000 | 99,352 after flow synthesis, 106,754 instances with fill and taps | signoff `size`, flow |
 | Outline | frozen at RTL freeze: 246.240 x 153.900 um | 246.240 x 153.900 um, 50.44% starting utilization | `make check-place` |
-| Power, workload run | recorded | 66.0 mW | signoff `power` |
+| Power, workload run | recorded | 66.1 mW at TT | signoff `power` |
 | Global-route overflow, router violations | none | 0 and 0 | flow |
-| Scan chains | 16 chains of at most 800, one clock each | 15 of 635 to 637 on clk_core, 186 on clk_fab, all shift in order | `make scan-check` |
+| Scan chains | 16 chains of at most 800, one clock each | 15 of 636 or 637 on clk_core, 186 on clk_fab, all shift in order | `make scan-check` |
 | Coverage | 90% of lines and of branches | 99.2% and 98.4% | signoff `coverage` |
 | Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 20 of 20 | signoff `mutants` |
-| Conformance | clean | reserved tracks and padding pass, clock layers fail (**miss**) | `make conformance` |
+| Conformance | clean | reserved tracks and padding pass; 455.2 um of trunk and 38.0 um of leaf clock wire off their layers (**miss**) | `make conformance` |
+| Hand-off views | built and checked | GDS, LEF, Liberty and SPEF at SS, TT and FF, netlist, SDC, scan chains; own checks pass | `make handoff`, `handoff-check` |
 
 ## Status
 
-The design is **not signed off**, and release 1.0 is not declared. The whole sign-off run of `signoff-3` gave SIGNOFF
-FAIL, with 21 checks passing. The open items, each with its figure and cause, are in `signoff/pending`:
+The design is **not signed off**, and release 1.0 is not declared. The release run `release-1` gave SIGNOFF FAIL, with
+24 checks passing; its hand-off views are built and pass their own checks. The open items, each with its figure, cause
+and the attempts so far, are in `signoff/pending`:
 
-- setup at SS in `func`, -3.6 ps on four crossbar endpoints. The post-route ECO stage repaired it to +8.7 ps, but its
-  incremental detailed route did not converge and was stopped, so the stage keeps to its report (`ECO_REPAIR = 0`);
-- slew at FF on 20 pins in bank 1, 0.3316 ns against 0.32 ns;
-- gate-level `workload` at one of four random power-up states, cause not traced;
-- clock-net layers in the conformance report, which this OpenROAD cannot hold per net.
+- setup at SS in `func`, -4.0 ps on four endpoints. The ECO stage repairs it on the routed database, but its
+  incremental detailed route does not converge (1.4 million violations with 52 nets to route), so the stage keeps to its
+  report (`ECO_REPAIR = 0`);
+- slew on one 112-pin net in bank 1: 28 pins at FF, 8 at TT. The same ECO repair splits it;
+- clock-net layers in the conformance report. Guides are moved onto each class's layers after global routing, but the
+  detailed router keeps to a guide's footprint, not its layer.
 
-The pending rows of `rtl`, `ir`, `drc` and the `scan_out` buffers have nothing left under them in `signoff-3` and were
-removed. The record check was rewritten by that run (`runs/signoff.csv`). No release run from an empty build folder has
-been made yet.
+Release 1.0 waits until these are closed or have had three attempts each. The gate-level miss of `signoff-3` was the
+bench's stream driver, fixed in `89ae0d6`.
 
 **RTL freeze** holds. Changes after it, each with its reason in `runs/`: `COALESCE_WINDOW` 8, so that the two quads of a
 beat coalesce in one window (`runs/window-8.rst`), and resets on three valid bits that synthesis tied (same record).
