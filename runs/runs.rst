@@ -161,3 +161,12 @@ named in the first column.
      - 0
      - 0 beyond stock classes
      - 107,161 instances, 51.9%
+   * - ``conformance-3`` (:doc:`conformance-3`)
+     - ``8457dfd`` global route (release-2), ``scripts/trunk_first.tcl``
+     - trunk clock nets alone, detailed routing to its second pass
+     - 
+     - 
+     - 
+     - 
+     - 90 (not repaired)
+     - 
