@@ -197,8 +197,8 @@ those tracks only, and vertically.
 Figures from the release run
 ----------------------------
 
-These figures come from the release run ``release-2`` (``runs/release-2.rst``). Release 1.0 is not declared on it: its
-conformance report fails on the clock layers. Insertion delays are the sign-off run's mean clock arrival at the port registers. The arcs are those of the Liberty views that
+These figures come from the release run ``release-3`` (``runs/release-3.rst``), on which release 1.0 is declared; its
+routed database is the same as release-2's. Its conformance report fails on the clock layers. Insertion delays are the sign-off run's mean clock arrival at the port registers. The arcs are those of the Liberty views that
 ``make handoff`` wrote from that database, each within 6 ps of static timing at its corner (``make handoff-check``). No
 arc in the table passes through an SRAM, so none rests on the typical-only SRAM views.
 

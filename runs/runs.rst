@@ -170,3 +170,12 @@ named in the first column.
      - 
      - 90 (not repaired)
      - 
+   * - ``release-3`` (:doc:`release-3`)
+     - ``cecd21e``, unchanged (release 1.0)
+     - GDS, hand-off views, whole sign-off run in func and shift (SIGNOFF PASS, recorded)
+     - +4.6 / +394.8
+     - 0
+     - +5.6 / +7.1
+     - 0
+     - 0 beyond stock classes
+     - 107,161 instances, 51.9%

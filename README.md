@@ -11,7 +11,7 @@ evicted, saturated or flushed leave as single-beat AXI4 writes on the fabric clo
 Key to the picture: eight bank SRAMs along the north edge and the queue SRAM below them (dark grey), stream input
 (purple), weighting stage (orange), fine and coarse sort units (blue and light blue), crossbar (red), banks (green),
 writeback queue (yellow), configuration (pink), and fill, clock tree and other cells (light grey). Pairs of bank SRAMs abut, so the row shows six blocks. Drawn by `make picture-routed`
-from the routed database of the release run `release-2`.
+from the routed database of the release run `release-3`.
 
 The documents are in `doc/`: the specification (`specification.rst`), everything seen at the ports (`interface.rst`),
 the review table (`design_review.rst`), verification (`verification.rst`) and integration notes (`integration.rst`).
@@ -19,9 +19,9 @@ Runs that decided something are recorded in `runs/`, with their table in `runs/r
 
 ## Targets and results
 
-Every figure below comes from the release run `release-2` (`make signoff` from a clean checkout with an empty build
-folder: commit `8457dfd` to detailed routing, `34ae934` from the ECO stage on, as `runs/release-2.rst` tells) and its
-whole `signoff run` in `func` and `shift`, unless the row names another source.
+Every figure below comes from the release run `release-3` (`make signoff SIGNOFF_FLAGS=--record` from a clean
+checkout of commit `cecd21e` with an empty build folder, `runs/release-3.rst`) and its whole `signoff run` in `func`
+and `shift`, unless the row names another source.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -43,24 +43,31 @@ whole `signoff run` in `func` and `shift`, unless the row names another source.
 | Scan chains | 16 chains of at most 800, one clock each | 15 of 636 or 637 on clk_core, 186 on clk_fab, all shift in order | `make scan-check` |
 | Coverage | 90% of lines and of branches | 99.2% and 98.4% | signoff `coverage` |
 | Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 20 of 20 | signoff `mutants` |
-| Conformance | clean | reserved tracks and padding pass; 436.5 um of trunk and 52.7 um of leaf clock wire off their layers (**miss**) | `make conformance` |
+| Conformance | clean | reserved tracks and padding pass; 436.5 um of trunk and 52.7 um of leaf clock wire off their layers (**miss**, after three attempts) | `make conformance` |
 | Hand-off views | built and checked | GDS, LEF, Liberty and SPEF at SS, TT and FF, netlist, SDC, scan chains; own checks pass | `make handoff`, `handoff-check` |
 
 ## Status
 
-Release 1.0 is not declared. The release run `release-2` gave SIGNOFF FAIL with 25 checks passing: the only failing
-items were the pending rows of setup and slew, under which nothing fails any more, and they are now off
-`signoff/pending`. Run once more on the same build with that list (`signoff run`, not recorded, `runs/release-2.rst`),
-sign-off gave SIGNOFF PASS with 28 checks passing; a recorded `make signoff` from a clean checkout has not yet given it.
-The hand-off views of release-2 are built and pass their own checks.
+**Release 1.0 is declared at commit `cecd21e`.** Its `make signoff SIGNOFF_FLAGS=--record` from a clean checkout with an
+empty build folder (release run `release-3`, 2026-12-23) gave SIGNOFF PASS: 28 checks passed, `lock` among them, and
+the rest were not applicable (`frozen`, `antenna`, `rebuilt`, `levels`, `faults`, `record`). The hand-off views of
+that build are made by `make handoff` and pass `make handoff-check` and `make handoff-selftest`. After it, `signoff run --release` on the same build gave SIGNOFF PASS with
+29 checks passed, the recorded figures among them (`runs/release-3.rst`).
 
-Closed in `release-2`, before routing and without the ECO: setup at SS in `func` (+4.6 ps; release-1 -4.0 ps), by a
-40 ps repair margin, and slew (0 pins over; release-1 had a 112-pin net at 0.3456 ns), by a flow-only fanout limit of
-64 pins (`flow/fanout.tcl`; the hand-off constraints carry none).
+Release 1.0 is not clean against the GPU's manufacturability rules: `make conformance` fails on the clock-net layers, so
+`make signoff` itself ends with an error after the sign-off verdict. 436.5 um of trunk clock wire lies below M6 outside
+pin via stacks (156 of 194 trunk nets) and 52.7 um of leaf clock wire above M5 (3 of 820 leaf nets); reserved tracks
+and padding pass. The item stands in `signoff/pending` with its figures and cause after three attempts: the clock layer
+range in global routing (runs signoff-2, signoff-3), clock guides moved onto each class's layers after global routing
+(guides-1, release-1, release-2), and the trunk nets routed first and alone with M2 to M5 blocked outside their pins
+(conformance-3, first half only), which still left 111.6 um below M6 where neighbouring pins of one net are joined
+on M2 and M3. The detailed router keeps to a guide's footprint but not its layer, and leaf nets that cross an SRAM
+horizontally have only M6.
 
-Open, in `signoff/pending`: the clock-net layers of the conformance report. Guides are moved onto each class's layers
-after global routing, but the detailed router keeps to a guide's footprint, not its layer; two attempts are made, and
-the third (trunk nets routed first, alone, and held) is not.
+Closed before release 1.0, without the ECO: setup at SS in `func` (+4.6 ps; release-1 -4.0 ps), by a 40 ps repair
+margin, and slew (0 pins over; release-1 had a 112-pin net at 0.3456 ns), by a flow-only fanout limit of 64 pins
+(`flow/fanout.tcl`; the hand-off constraints carry none). Release-3 reproduced release-2's netlist, placement, clock tree
+and final DEF bit for bit at 8 threads.
 
 The ECO stage stays a report (`ECO_REPAIR = 0`): its route, which now keeps every untouched net's guides and runs in a
 process of its own, has not been run to its end (`runs/eco-3.rst`).
