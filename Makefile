@@ -39,7 +39,12 @@ PLACE_INPUTS := flow/padding.tcl flow/resize_setup.tcl flow/fanout.tcl flow/scan
 	flow/place_connect.tcl flow/place_report.tcl
 CTS_INPUTS := flow/padding.tcl flow/fanout.tcl flow/cts_setup.tcl flow/cts_repair.tcl flow/clock_balance.tcl flow/stage_report.tcl \
 	scripts/clock_report.tcl
-ROUTE_INPUTS := flow/padding.tcl flow/fanout.tcl flow/clock_classes.tcl flow/clock_guides.tcl flow/route_setup.tcl flow/route_report.tcl flow/stage_report.tcl scripts/clock_report.tcl
+ROUTE_INPUTS := flow/padding.tcl flow/fanout.tcl flow/clock_classes.tcl flow/clock_guides.tcl flow/route_setup.tcl flow/route_report.tcl flow/stage_report.tcl scripts/clock_report.tcl \
+	flow/trunk_route.tcl
+# Clock trunk nets are routed alone before the rest (flow/trunk_route.tcl): the largest window round each of their pins
+# in which they may use M2 to M5, in um, and the last iteration of that routing (run conformance-4)
+TRUNK_WINDOW ?= 0.3
+TRUNK_ITERS ?= 3
 ECO_INPUTS := flow/eco.tcl flow/eco_route.tcl flow/fanout.tcl flow/padding.tcl flow/route_setup.tcl flow/final_setup.tcl flow/stage_report.tcl
 FINAL_INPUTS := flow/final_setup.tcl flow/final_report.tcl flow/stage_report.tcl scripts/clock_report.tcl
 
@@ -133,12 +138,16 @@ $(STAMPS)/cts.done: $(STAMPS)/cts.inputs
 
 # Global routing with its repair, detailed routing and fill cells
 $(STAMPS)/route.inputs: $(STAMPS)/cts.done FORCE
-	$(call input_hash,$(STAMPS)/cts.done $(ROUTE_INPUTS),design libraries global-routing routing,$(DONT_USE))
+	$(call input_hash,$(STAMPS)/cts.done $(ROUTE_INPUTS),design libraries global-routing routing,$(DONT_USE) $(TRUNK_WINDOW) $(TRUNK_ITERS))
 
 $(STAMPS)/route.done: $(STAMPS)/route.inputs
 	@$(skip_if_built)
 	echo "route: global routing and repair"
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-5_1_grt
+	echo "route: clock trunk nets alone, on M6 and M7 above their pins"
+	cp $(RESULTS)/5_1_grt.odb $(RESULTS)/5_1_grt_pre_trunk.odb
+	IN=$(RESULTS)/5_1_grt_pre_trunk.odb OUT=$(RESULTS)/5_1_grt.odb WINDOW=$(TRUNK_WINDOW) ITERS=$(TRUNK_ITERS) \
+		THREADS=$(NUM_CORES) SFB_FLOW=flow $(OPENROAD) -exit -no_splash flow/trunk_route.tcl | tee $(LOGS)/5_1_trunk_route.log
 	echo "route: detailed routing and fill cells"
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $< $@

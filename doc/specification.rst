@@ -315,14 +315,19 @@ most 0.5 um of wire, which leaves room for the landing and track jogs on M2 to M
 other group below M6 counts against the trunk, as does any trunk wire above M7. A leaf net may have no wire and no via above
 M5.
 
-The flow holds the classes in two steps, and neither is enough on its own (runs ``signoff-3`` and ``guides-1``). Global
-routing gives M6 and M7 to the clock nets that it takes for trunk nets, but it takes a net that drives clock gates for a
-leaf and one that drives SRAM clock pins for a trunk. After global routing, ``flow/clock_guides.tcl`` sorts the clock
-nets into the classes above and moves every guide that carries wire off its class's layers to the layer of the same
-direction inside them, with square guides at both ends on the layers between. The detailed router keeps to a guide's
-footprint but not to its layer, and this OpenROAD has no layer range for one net in detailed routing, so trunk wire
-still runs on M2 to M5 under M6 and M7 guides. Leaf nets that cross an SRAM horizontally, where M1 to M4 are blocked
-and M5 runs north-south, are routed on M6.
+The flow holds the classes in three steps, and none is enough on its own (runs ``signoff-3``, ``guides-1`` and
+``conformance-4``). Global routing gives M6 and M7 to the clock nets that it takes for trunk nets, but it takes a net
+that drives clock gates for a leaf and one that drives SRAM clock pins for a trunk. After global routing,
+``flow/clock_guides.tcl`` sorts the clock nets into the classes above and moves every guide that carries wire off its
+class's layers to the layer of the same direction inside them, with square guides at both ends on the layers between.
+The detailed router keeps to a guide's footprint but not to its layer, and this OpenROAD has no layer range for one
+net in detailed routing, so ``flow/trunk_route.tcl`` then routes the trunk nets alone, before every other net, with
+M2 to M5 blocked outside a window of at most 0.3 um round each trunk pin; the windows stop short of each other, down
+to the 0.1 um that pin access needs. The flow's detailed route keeps those wires while it routes the rest, except
+where it repairs a violation that touches one: it then routes that trunk net again on any layer. Trunk wire therefore
+still runs on M2 to M5 where the full route repaired a trunk net, and where a buffer's or clock gate's pins lie so
+close that their windows touch. Leaf nets that cross an SRAM horizontally, where M1 to M4 are blocked and M5 runs
+north-south, are routed on M6.
 
 Every flop, clock gate and combinational cell with four or more inputs gets one site (0.054 um) of padding on each side. No
 other cell, tap cells included, may overlap the site next to either side of such a cell in its row. Fill and decap cells are

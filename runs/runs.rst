@@ -179,3 +179,21 @@ named in the first column.
      - 0
      - 0 beyond stock classes
      - 107,161 instances, 51.9%
+   * - ``ci-1`` (:doc:`ci-1`)
+     - ``737d2b1``, rebuilt from an empty build folder
+     - times of the test command's parts on the development machine (about 21 min; CI reported 2,249 to 2,715 s)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - ``conformance-4`` (:doc:`conformance-4`)
+     - ``737d2b1`` rebuilt to global route, then the route stage of this record's commit (trunk nets first)
+     - GDS and the whole sign-off run in func and shift (SIGNOFF PASS, 29 checks, not recorded); conformance FAIL, trunk 212.7 um on 98 nets
+     - +8.8 / +396.3 (clk_fab from the flow's final report)
+     - 0
+     - +6.7 / +7.1 (clk_fab from the flow's final report)
+     - 0
+     - 0 after detailed routing
+     - 

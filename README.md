@@ -43,7 +43,7 @@ and `shift`, unless the row names another source.
 | Scan chains | 16 chains of at most 800, one clock each | 15 of 636 or 637 on clk_core, 186 on clk_fab, all shift in order | `make scan-check` |
 | Coverage | 90% of lines and of branches | 99.2% and 98.4% | signoff `coverage` |
 | Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 20 of 20 | signoff `mutants` |
-| Conformance | clean | reserved tracks and padding pass; 436.5 um of trunk and 52.7 um of leaf clock wire off their layers (**miss**, after three attempts) | `make conformance` |
+| Conformance | clean | reserved tracks and padding pass; 436.5 um of trunk and 52.7 um of leaf clock wire off their layers (**miss**, after four attempts); this flow, with the trunk nets routed first: 212.7 um and 56.8 um (run `conformance-4`, not a release run) | `make conformance` |
 | Hand-off views | built and checked | GDS, LEF, Liberty and SPEF at SS, TT and FF, netlist, SDC, scan chains; own checks pass | `make handoff`, `handoff-check` |
 
 ## Status
@@ -55,14 +55,23 @@ that build are made by `make handoff` and pass `make handoff-check` and `make ha
 29 checks passed, the recorded figures among them (`runs/release-3.rst`).
 
 Release 1.0 is not clean against the GPU's manufacturability rules: `make conformance` fails on the clock-net layers, so
-`make signoff` itself ends with an error after the sign-off verdict. 436.5 um of trunk clock wire lies below M6 outside
-pin via stacks (156 of 194 trunk nets) and 52.7 um of leaf clock wire above M5 (3 of 820 leaf nets); reserved tracks
-and padding pass. The item stands in `signoff/pending` with its figures and cause after three attempts: the clock layer
-range in global routing (runs signoff-2, signoff-3), clock guides moved onto each class's layers after global routing
-(guides-1, release-1, release-2), and the trunk nets routed first and alone with M2 to M5 blocked outside their pins
-(conformance-3, first half only), which still left 111.6 um below M6 where neighbouring pins of one net are joined
-on M2 and M3. The detailed router keeps to a guide's footprint but not its layer, and leaf nets that cross an SRAM
-horizontally have only M6.
+`make signoff` itself ends with an error after the sign-off verdict. In the release 1.0 build, 436.5 um of trunk clock
+wire lies below M6 outside pin via stacks (156 of 194 trunk nets) and 52.7 um of leaf clock wire above M5 (3 of 820 leaf
+nets); reserved tracks and padding pass. The item stands in `signoff/pending` with its figures and causes after four
+attempts: the clock layer range in global routing (runs signoff-2, signoff-3), clock guides moved onto each class's
+layers after global routing (guides-1, release-1 to release-3), the trunk nets routed first and alone with M2 to M5
+blocked outside their pins (conformance-3, that step alone), and that step in the route stage, held through the full
+detailed route (conformance-4). Since release 1.0 the route stage routes the trunk nets first (`flow/trunk_route.tcl`):
+in run conformance-4, which is not a release run, that left 212.7 um of trunk wire on 98 nets and 56.8 um of leaf wire
+on 6 nets. The detailed router has no layer range for one net; where it repairs a violation that touches a trunk net
+it routes that net again on any layer, a buffer's or clock gate's pins lie so close that their windows touch, and leaf
+nets that cross an SRAM's row horizontally have only M6. The table above is from release 1.0; no release run has been
+made with the trunk step.
+
+CI runs the test command in 37 to 45 minutes (2,249 and 2,715 s at the last two landings), against the closure
+issue's goal of about 20. On the development machine the same command takes about 21 minutes, 18 min 40 s of it the
+flow through placement (`runs/ci-1.rst`); what would cut more changes the release's netlist and placement, and no check
+was dropped.
 
 Closed before release 1.0, without the ECO: setup at SS in `func` (+4.6 ps; release-1 -4.0 ps), by a 40 ps repair
 margin, and slew (0 pins over; release-1 had a 112-pin net at 0.3456 ns), by a flow-only fanout limit of 64 pins
