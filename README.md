@@ -43,7 +43,7 @@ and `shift`, unless the row names another source.
 | Scan chains | 16 chains of at most 800, one clock each | 15 of 636 or 637 on clk_core, 186 on clk_fab, all shift in order | `make scan-check` |
 | Coverage | 90% of lines and of branches | 99.2% and 98.4% | signoff `coverage` |
 | Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 20 of 20 | signoff `mutants` |
-| Conformance | clean | reserved tracks and padding pass; 436.5 um of trunk and 52.7 um of leaf clock wire off their layers (**miss**, after four attempts); this flow, with the trunk nets routed first: 212.7 um and 56.8 um (run `conformance-4`, not a release run) | `make conformance` |
+| Conformance | clean | reserved tracks and padding pass; 436.5 um of trunk and 52.7 um of leaf clock wire off their layers (**miss**, after four attempts; see Status) | `make conformance` |
 | Hand-off views | built and checked | GDS, LEF, Liberty and SPEF at SS, TT and FF, netlist, SDC, scan chains; own checks pass | `make handoff`, `handoff-check` |
 
 ## Status
