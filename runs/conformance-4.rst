@@ -86,13 +86,17 @@ full route put 167.7 um back on top of the trunk step's 45.0 um, and the trunk r
 M6.
 
 What was tried towards the next step, on the platform's sample design ``gcd`` (outside the project, in a scratch
-folder): copying each trunk net's wires into special wiring and marking the net special before the full route. The
-detailed router then keeps those shapes as fixed obstacles, routes the other nets around them and converged to 0
-violations, but it drops the nets' regular wiring, which timing, extraction and the hand-off netlist need; a step that
-writes the special shapes back as regular wiring after the route is not written. The lowest routing layer alone cannot
-hold a net to via stacks either: with M6 as the lowest layer, or M4, ``gcd``'s clock net found no path (DRT-0255),
-because, as its grid graph is built (read in the router's source), a layer below the lowest routing layer gets via
-edges only where tracks of both layers cross, and ASAP7's M2 to M6 tracks seldom cross over one access point.
+folder, after its own trunk step): copying each trunk net's wires into special wiring and marking the net special
+before the full route. The detailed router then keeps those shapes as fixed obstacles, routes the other nets around
+them and converged to 0 violations, but it drops the nets' regular wiring. Writing that back, by appending each net's
+wire from the trunk step's database and removing the special wiring, gave the trunk step's wires exactly; but a
+detailed route of the restored design found 9 spacing violations between the trunk wires and other nets on M1 and M3,
+and repaired them by routing ``clknet_0_clk`` again on M2 to M4. The router did not hold the other nets to the spacing
+of regular wiring from the special shapes, so this way of holding the trunk wires is not ready either. The lowest
+routing layer alone cannot hold a net to via stacks either: with M6 as the lowest layer, or M4, ``gcd``'s clock net
+found no path (DRT-0255), because, as its grid graph is built (read in the router's source), a layer below the lowest
+routing layer gets via edges only where tracks of both layers cross, and ASAP7's M2 to M6 tracks seldom cross over one
+access point.
 
 Verdict. The attempt halves the trunk miss (436.5 to 212.7 um, 156 to 98 nets) and does not close either clock-layer
 rule. The step stays in the route stage, since it costs 22 minutes and the routed block meets the same limits (the
@@ -100,6 +104,6 @@ whole ``signoff run`` in ``func`` and ``shift`` on this build, started by ``make
 SIGNOFF PASS, 29 passed; setup at SS +8.8 ps in ``func`` and +153.5 ps in ``shift``, hold +6.7 ps at FF and +26.6 ps
 at SS, IR drop 1.17%, DRC 0 beyond the 43,843 markers of stock classes, power 66.1 mW; own checks: clk_core skew 59.4
 ps and insertion 255.5 to 315.0 ps at SS, SLVT 3.9%, every own check but the conformance report passing; this is not a
-recorded run and not a release run). Next steps: hold the trunk wires as special wiring through the full route and
-write them back after it, and keep windows of different trunk nets apart where a buffer's or clock gate's pins lie 0.1
-um apart, by routing the trunk nets in two rounds of alternate tree levels.
+recorded run and not a release run). Next steps: hold the trunk wires through the full route in a way that keeps
+regular spacing to them (special wiring did not, on ``gcd``), and keep windows of different trunk nets apart where a
+buffer's or clock gate's pins lie 0.1 um apart, by routing the trunk nets in two rounds of alternate tree levels.
