@@ -39,6 +39,9 @@ the same commands, so CI's machine runs this flow about twice as slowly as the d
 is the longest step: its CPU time (1,271 s in 500 s) shows that it keeps about two and a half cores busy, because the
 timing-driven repair between its iterations runs on one. The function checks are not on the critical path.
 
+Check of the whole. ``.ci/run`` itself, from a clean clone of commit ``589062c`` with an empty HOME and nothing else
+running, started at 00:49 UTC on 2026-12-24, passed in 1,280 s (21 min 20 s) on the development machine.
+
 What would shorten it. Every remaining cut changes the flow's result before placement: the flow's timing repair at
 floorplan (3 min 13 s, whose buffers global placement removes again), or fewer timing-driven iterations in global
 placement. Either changes the release's netlist and placement, so it needs a new closure and release run, and none was
