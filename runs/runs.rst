@@ -181,7 +181,7 @@ named in the first column.
      - 107,161 instances, 51.9%
    * - ``ci-1`` (:doc:`ci-1`)
      - ``737d2b1``, rebuilt from an empty build folder
-     - times of the test command's parts on the development machine (about 21 min; .ci/run 1,280 s; CI reported 2,249 to 2,715 s)
+     - times of the test command's parts on the development machine (about 21 min; .ci/run 1,280 s; CI reported 2,249 to 2,715 s, then 1,350 s at ``1f318ff``)
      - 
      - 
      - 
@@ -196,4 +196,13 @@ named in the first column.
      - +6.7 / +7.1 (clk_fab from the flow's final report)
      - 0
      - 0 after detailed routing
+     - 
+   * - ``conformance-5`` (:doc:`conformance-5`)
+     - conformance-4's routed database, the commands of ``scripts/trunk_reroute.tcl``
+     - the 98 listed trunk nets rerouted, first pass of the incremental route (275 router violations open); conformance FAIL, trunk 251.4 um on 83 nets
+     - 
+     - 
+     - 
+     - 
+     - 275 router violations open
      - 
