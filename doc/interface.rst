@@ -352,7 +352,8 @@ Where requests meet
      - Pending evictions are written first. Each line is written once with its final counts, and ``tex_ready`` rises only
        after every write has its response.
    * - A full writeback queue
-     - Banks with an eviction to make wait, the pipeline stalls and ``tex_ready`` falls. No line is lost or written twice.
+     - Banks with an eviction to make wait, and so does a window that names a line in one of them: the pipeline then
+       stalls and ``tex_ready`` falls. A window that names only other banks goes on. No line is lost or written twice.
    * - An AXI error response
      - ``axi_error`` rises and stays high until ``rst_fab_n``. The write counts as complete, and the block goes on.
    * - Saturation of a line that saturated before
@@ -416,7 +417,8 @@ Each bank completes one read-modify-write of a new word every two cycles and mer
 one a cycle. An update that evicts a line or makes a saturation copy holds its bank for two or three cycles more, and
 ``tex_ready`` can then fall for as long. Evictions drain at one line per two ``clk_fab`` cycles (0.375 lines a nanosecond),
 with up to 32 writes outstanding, so a working set that keeps evicting is limited to that rate. The no-stall figure holds
-for a resident working set whose counters stay below 4095.
+for a resident working set whose counters stay below 4095. A window waits only for the banks that it names: a bank that
+waits to evict, because the queue is full or in reset, stalls no window that names only other banks.
 
 Scan
 ----

@@ -56,7 +56,10 @@ simulation in Verilator. The bench check takes about 80 s, nearly all of it in b
        in the first cycle after each reset walk
    * - ``reset_fab``
      - SLVERR and DECERR responses, with ``axi_error`` held through a flush and more traffic, then a third error and a
-       fabric reset in mid-traffic; an AXI transfer in the first cycle after the release
+       fabric reset in mid-traffic; an AXI transfer in the first cycle after the release. Then a blocked bank: after a
+       flush, the fabric is held in reset, bank 6 gets four lines of one index (the second evicts the first, which the
+       queue can't take, and the last two fill its FIFO), and 40 beats of two lines in bank 0 must be taken within 400
+       cycles while bank 6 waits (123 cycles at seed 1)
    * - ``review``
      - the cases of the second review: maps 0 and 1 at line (0,0), mips 0 and 2, a line written twice while its first
        write is outstanding; and three cases that must be taken without a stall: one line a beat, lanes at mips 2 and 3
@@ -105,21 +108,22 @@ Mutants and coverage
 
    * - Figure
      - Bar
-     - Result (RTL of commit ``372ec78``, window 8)
+     - Result (``make function`` with the bench of the blocked-bank case, RTL unchanged since ``372ec78``, window 8)
    * - mutants caught over all modules
      - 26 of 30
-     - 27 of 30
+     - 28 of 30 (27 of 30 before the blocked-bank case)
    * - mutants caught in control logic
      - 14 of 20
      - 20 of 20
    * - lines covered
      - 90%
-     - 99.2% (512 of 516)
+     - 99.2% (516 of 520)
    * - branches covered
      - 90%
-     - 98.3% (237 of 241)
+     - 98.4% (241 of 245)
 
-Three mutants survive, the same three as at a window of 4. No input that the interface allows exposes them:
+Two mutants survive, of the three that survived at a window of 4 and before the blocked-bank case. No input that the
+interface allows exposes them:
 
 .. list-table::
    :header-rows: 1
@@ -131,9 +135,13 @@ Three mutants survive, the same three as at a window of 4. No input that the int
        so ``advance`` is high at the second and the stage clears anyway.
    * - 18, ``weighting_stage.sv``, reset of ``second_valid`` lost
      - The same: the first stage's cleared valid bit reaches the second stage at the second reset edge.
-   * - 23, ``crossbar.sv``, a bit of a bank's step count inverted in ``hold_busy``
-     - It changes only how long a held window stalls the stream, outside the no-stall condition, and the interface states
-       no bound there. A window that the crossbar holds breaks the condition, so the no-stall watch is closed then.
+
+Mutant 23 (``crossbar.sv``, bit 1 of bank 6's step count inverted in ``hold_busy``) survived until ``reset_fab`` gained the
+blocked-bank case. It keeps a held window waiting for bank 6 whenever bank 6 is not ready, even with no line of the
+window in bank 6, so a bank that waits to evict stalls windows that name only other banks. The interface rules that out
+(*Throughput*), and the case checks it: with the mutant, the 40 beats of bank 0 are never taken and the run fails on the
+stream time-out. The case rests on the bank FIFO's depth of two: with a deeper FIFO, bank 6 would stay ready and the
+case would not test a waiting bank.
 
 Uncovered points: the default of the writer's load state (an unused code), the flush-walk branch that no packet starts
 (``WALK_CLEAR`` outside reset), the saturation of a merged sum (at most 2,040, the weight of one beat), and the scan bypass of the

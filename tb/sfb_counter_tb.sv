@@ -1723,6 +1723,52 @@ module sfb_counter_tb;
   endtask
 
   // Error responses, then a reset of clk_fab alone in traffic, in which the core keeps its counts
+  // A bank that waits to evict stalls no window that names only other banks (interface, Stream input). The fabric is
+  // held in reset, so that the queue takes no line: bank 6 gets a line, a second line of the same index that evicts it,
+  // and two more lines that wait in its FIFO, which is then full. Beats of two lines in bank 0 follow, and must go on at
+  // bank 0's pace while bank 6 waits. The lane weights keep every sample on its fine line (lerp 0), so that no beat
+  // names a coarse line, and small (1 to 8), so that no counter of bank 0 saturates and needs a copy written; the flush
+  // ahead of it leaves every bank clean, so that only bank 6 evicts.
+  task automatic blocked_bank();
+    int start;
+    int cycles;
+    beat_t beat;
+    note("flush, then hold the fabric in reset with the core running");
+    set_fabric(100, 100, 1, 8);
+    flush();
+    wait_flush();
+    idle(50);
+    @(posedge clk_fab);
+    #0.3;
+    rst_fab_n = 1'b0;
+    repeat (20) @(posedge clk_fab);
+    note("bank 6: four lines of one index and four tags, the second evicting the first");
+    for (int k = 0; k < 4; k++) begin
+      send(stimulus.line_beat(0, 1, stimulus.size_code_of[0], 2 + 32 * k, 5, 0, 10 + k));
+      idle(10);
+    end
+    note("40 beats of two lines in bank 0 while bank 6 waits");
+    start = send_cycles;
+    for (int t = 0; t < 40; t++) begin
+      beat = stimulus.empty_beat();
+      for (int i = 0; i < 8; i++)
+        beat = stimulus.with_lane(beat, i, stimulus.lane_at(0, 0, stimulus.size_code_of[0], (i < 4) ? 4 : 8, 6, i % 4,
+                                                            0, int'($urandom_range(8, 1))));
+      send(beat);
+    end
+    cycles = send_cycles - start;
+    if (cycles > 400)
+      fail($sformatf("40 beats that name only bank 0 took %0d cycles while bank 6 waited to evict", cycles));
+    else
+      note($sformatf("40 beats that name only bank 0 took %0d cycles while bank 6 waited to evict", cycles));
+    @(posedge clk_fab);
+    #0.3;
+    rst_fab_n = 1'b1;
+    note("release rst_fab_n");
+    for (int t = 0; t < 40; t++)
+      send(stimulus.random_beat(4, 100));
+  endtask
+
   task automatic run_reset_fab();
     realtime release_ns;
     fabric_errors();
@@ -1771,6 +1817,7 @@ module sfb_counter_tb;
     note($sformatf("first address handshake %0.3f ns after the release", first_address_ns - release_ns));
     for (int t = 0; t < 100; t++)
       send(stimulus.random_beat(4, 100));
+    blocked_bank();
     final_check();
   endtask
 
