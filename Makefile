@@ -51,7 +51,7 @@ FINAL_INPUTS := flow/final_setup.tcl flow/final_report.tcl flow/stage_report.tcl
 # Rewrite a stage's input hash only when its files, its sections of the flow settings or its options change
 define input_hash
 	@mkdir -p $(STAMPS)
-	{ sha256sum $(1); awk '/^# [a-z-]+$$/{keep = index(" $(2) ", " " $$2 " ")} keep' flow/config.mk; echo '$(3)'; } \
+	{ sha256sum $(1) | sed 's| $(BUILD)/| build/|'; awk '/^# [a-z-]+$$/{keep = index(" $(2) ", " " $$2 " ")} keep' flow/config.mk; echo '$(3)'; } \
 		| sha256sum > $@.new
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(basename $(notdir $@)): inputs changed"; fi
 endef

@@ -14,9 +14,11 @@ proc write_line {{text ""}} {
 }
 
 proc relative {path} {
-    set here [file normalize [pwd]]/
-    set path [file normalize $path]
-    if {[string first $here $path] == 0} { return [string range $path [string length $here] end] }
+    # Compare before resolving links, so that a path through the checkout's build link stays relative
+    if {[file pathtype $path] eq "relative"} { return $path }
+    foreach here [list [pwd]/ [file normalize [pwd]]/] {
+        if {[string first $here $path] == 0} { return [string range $path [string length $here] end] }
+    }
     return $path
 }
 
