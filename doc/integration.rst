@@ -197,8 +197,8 @@ those tracks only, and vertically.
 Figures from the release run
 ----------------------------
 
-These figures come from the release run ``release-3`` (``runs/release-3.rst``), on which release 1.0 is declared; its
-routed database is the same as release-2's. Its conformance report fails on the clock layers. Insertion delays are the sign-off run's mean clock arrival at the port registers. The arcs are those of the Liberty views that
+These figures come from the release run ``release-4`` (``runs/release-4.rst``), on which release 1.1 is declared; its
+routed database is the same as run conformance-4's. Its conformance report fails on the clock layers. Insertion delays are the sign-off run's mean clock arrival at the port registers. The arcs are those of the Liberty views that
 ``make handoff`` wrote from that database, each within 6 ps of static timing at its corner (``make handoff-check``). No
 arc in the table passes through an SRAM, so none rests on the typical-only SRAM views.
 
@@ -210,29 +210,29 @@ arc in the table passes through an SRAM, so none rests on the typical-only SRAM 
      - TT
      - FF
    * - mean ``clk_core`` insertion delay (ps)
-     - 266.6
-     - 199.4
-     - 161.1
+     - 267.4
+     - 200.0
+     - 161.6
    * - mean ``clk_fab`` insertion delay (ps)
-     - 145.4
-     - 107.3
-     - 85.9
+     - 144.9
+     - 106.8
+     - 85.5
    * - setup at ``tex_valid``, rise and fall (ps)
-     - -115.9, -116.1
-     - -91.9, -94.7
-     - -77.4, -80.0
+     - -117.5, -117.6
+     - -93.1, -95.9
+     - -78.3, -80.9
    * - clock to ``tex_ready``, rise and fall at 5 fF (ps)
-     - 476.5, 485.2
-     - 345.4, 355.0
-     - 271.1, 280.0
+     - 474.1, 483.2
+     - 344.0, 353.7
+     - 270.2, 279.1
    * - setup at ``axi_awready``, rise and fall (ps)
-     - 150.4, 155.6
-     - 98.8, 99.7
-     - 71.2, 70.5
+     - 149.6, 154.8
+     - 98.4, 99.2
+     - 71.1, 70.4
    * - clock to ``axi_awvalid``, rise and fall at 5 fF (ps)
-     - 373.6, 385.9
-     - 263.2, 274.9
-     - 200.7, 212.2
+     - 371.8, 384.0
+     - 261.8, 273.5
+     - 199.5, 211.1
    * - chain lengths, chains 0 to 14 and chain 15
      - 636 or 637, and 186
      -

@@ -76,8 +76,8 @@ time zero and put its unset offer on ``tex_valid``: at a zero start the two beat
 but at a random power-up state (Verilator's ``+verilator+rand+reset+2``, seed 1) they carried lanes that the core
 counted, and ``workload`` met an eviction in its measured section (gate-level simulation of run signoff-3, and the RTL
 bench at that state). The check fails the old driver at 270.5 ns, on the first cycle of ``tex_ready``. In run
-release-1 every gate-level run passes on both netlists at all four power-up states, and in runs release-2 and
-release-3 the sign-off run's 24 gate-level items pass.
+release-1 every gate-level run passes on both netlists at all four power-up states, and in runs release-2,
+release-3 and release-4 the sign-off run's 24 gate-level items pass.
 
 No-stall watch
 --------------

@@ -206,3 +206,12 @@ named in the first column.
      - 
      - 275 router violations open
      - 
+   * - ``release-4`` (:doc:`release-4`)
+     - ``1f318ff``, unchanged (release 1.1)
+     - GDS, hand-off views, whole sign-off run in func and shift (SIGNOFF PASS, recorded); conformance FAIL, trunk 212.7 um on 98 nets, leaf 56.8 um on 6 nets
+     - +8.8 / +396.3 (clk_fab from the flow's final report)
+     - 0
+     - +6.7 / +7.1 (clk_fab from the flow's final report)
+     - 0
+     - 0 beyond stock classes
+     - 107,161 instances, 51.9%

@@ -11,7 +11,7 @@ evicted, saturated or flushed leave as single-beat AXI4 writes on the fabric clo
 Key to the picture: eight bank SRAMs along the north edge and the queue SRAM below them (dark grey), stream input
 (purple), weighting stage (orange), fine and coarse sort units (blue and light blue), crossbar (red), banks (green),
 writeback queue (yellow), configuration (pink), and fill, clock tree and other cells (light grey). Pairs of bank SRAMs abut, so the row shows six blocks. Drawn by `make picture-routed`
-from the routed database of the release run `release-3`.
+from the routed database of the release run `release-4` (the same picture as release-3's, since placement did not change).
 
 The documents are in `doc/`: the specification (`specification.rst`), everything seen at the ports (`interface.rst`),
 the review table (`design_review.rst`), verification (`verification.rst`) and integration notes (`integration.rst`).
@@ -19,64 +19,70 @@ Runs that decided something are recorded in `runs/`, with their table in `runs/r
 
 ## Targets and results
 
-Every figure below comes from the release run `release-3` (`make signoff SIGNOFF_FLAGS=--record` from a clean
-checkout of commit `cecd21e` with an empty build folder, `runs/release-3.rst`) and its whole `signoff run` in `func`
+Every figure below comes from the release run `release-4` (`make signoff SIGNOFF_FLAGS=--record` from a clean
+checkout of commit `1f318ff` with an empty build folder, `runs/release-4.rst`) and its whole `signoff run` in `func`
 and `shift`, unless the row names another source.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Throughput, workload run | eight samples a cycle under the no-stall condition | 8.0 (19,200 samples in 2,400 cycles), bench 16 of 16 | signoff `bench` |
-| Setup at SS, `func` | not negative | +4.6 ps | signoff `slack` |
-| Setup at SS, `shift` | not negative | +151.9 ps | signoff `slack` |
-| Hold at FF and SS, both modes | not negative with 10 ps uncertainty | +5.6 ps (FF), +25.7 ps (SS) | signoff `slack` |
-| Slew, capacitance | within Liberty and SDC limits | 0 pins over; worst slew 0.3121 ns at SS (limit 0.32), worst load 19.96 fF (limit 23.04) | signoff `electrical` |
+| Setup at SS, `func` | not negative | +8.8 ps | signoff `slack` |
+| Setup at SS, `shift` | not negative | +153.5 ps | signoff `slack` |
+| Hold at FF and SS, both modes | not negative with 10 ps uncertainty | +6.7 ps (FF), +26.6 ps (SS) | signoff `slack` |
+| Slew, capacitance | within Liberty and SDC limits | 0 pins over; worst slew 0.2969 ns at SS (limit 0.32), worst load 19.61 fF at FF (limit 23.04) | signoff `electrical` |
 | Static IR drop | within 2% per rail | VDD 1.17% (8.22 mV), VSS 0.58% | signoff `ir` |
 | DRC | no class beyond a stock block's | 0 | signoff `drc` |
 | LVS, equivalence, RTL match | pass | pass | signoff `lvs`, `equiv`, `rtl` |
 | Gate-level simulation | every run passes | 24 of 24 | signoff `gatesim` |
-| clk_core skew and insertion at SS | at most 80 ps and 350 ps | 61.5 ps, 254.0 to 315.6 ps | own clock report |
+| clk_core skew and insertion at SS | at most 80 ps and 350 ps | 59.4 ps, 255.5 to 315.0 ps | own clock report |
 | SLVT share | at most 25% of instances | 3.9% (4,208 of 107,161) | flow report |
 | Cells | about 100,000 planned (window 8), at most 150,000 | 99,352 after flow synthesis, 107,161 instances with fill and taps | signoff `size`, flow |
 | Outline | frozen at RTL freeze: 246.240 x 153.900 um | 246.240 x 153.900 um, 50.44% starting utilization | `make check-place` |
-| Power, workload run | recorded | 66.2 mW at TT | signoff `power` |
+| Power, workload run | recorded | 66.1 mW at TT | signoff `power` |
 | Global-route overflow, router violations | none | 0 and 0 | flow |
 | Scan chains | 16 chains of at most 800, one clock each | 15 of 636 or 637 on clk_core, 186 on clk_fab, all shift in order | `make scan-check` |
 | Coverage | 90% of lines and of branches | 99.2% and 98.4% | signoff `coverage` |
 | Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 20 of 20 | signoff `mutants` |
-| Conformance | clean | reserved tracks and padding pass; 436.5 um of trunk and 52.7 um of leaf clock wire off their layers (**miss**, after four attempts; see Status) | `make conformance` |
+| Conformance | clean | reserved tracks and padding pass; 212.7 um of trunk (98 of 194 nets) and 56.8 um of leaf (6 of 820 nets) clock wire off their layers (**miss**, after five attempts; see Status) | `make conformance` |
 | Hand-off views | built and checked | GDS, LEF, Liberty and SPEF at SS, TT and FF, netlist, SDC, scan chains; own checks pass | `make handoff`, `handoff-check` |
 
 ## Status
 
-**Release 1.0 is declared at commit `cecd21e`.** Its `make signoff SIGNOFF_FLAGS=--record` from a clean checkout with an
-empty build folder (release run `release-3`, 2026-12-23) gave SIGNOFF PASS: 28 checks passed, `lock` among them, and
+**Release 1.1 is declared at commit `1f318ff`.** Its `make signoff SIGNOFF_FLAGS=--record` from a clean checkout with an
+empty build folder (release run `release-4`, 2026-12-24) gave SIGNOFF PASS: 28 checks passed, `lock` among them, and
 the rest were not applicable (`frozen`, `antenna`, `rebuilt`, `levels`, `faults`, `record`). The hand-off views of
-that build are made by `make handoff` and pass `make handoff-check` and `make handoff-selftest`. After it, `signoff run --release` on the same build gave SIGNOFF PASS with
-29 checks passed, the recorded figures among them (`runs/release-3.rst`).
+that build are made by `make handoff` and pass `make handoff-check` and `make handoff-selftest`. After it, `signoff run --release` on the same build gave SIGNOFF PASS
+with 29 checks passed, the recorded figures among them (`runs/release-4.rst`).
+Release 1.0 (`cecd21e`, run `release-3`) was the same design without the trunk step in the route stage; release 1.1
+changes no RTL, constraint or outline, only how the clock trunk nets are routed.
 
-Release 1.0 is not clean against the GPU's manufacturability rules: `make conformance` fails on the clock-net layers, so
-`make signoff` itself ends with an error after the sign-off verdict. In the release 1.0 build, 436.5 um of trunk clock
-wire lies below M6 outside pin via stacks (156 of 194 trunk nets) and 52.7 um of leaf clock wire above M5 (3 of 820 leaf
-nets); reserved tracks and padding pass. The item stands in `signoff/pending` with its figures and causes after four
-attempts: the clock layer range in global routing (runs signoff-2, signoff-3), clock guides moved onto each class's
-layers after global routing (guides-1, release-1 to release-3), the trunk nets routed first and alone with M2 to M5
-blocked outside their pins (conformance-3, that step alone), and that step in the route stage, held through the full
-detailed route (conformance-4). Since release 1.0 the route stage routes the trunk nets first (`flow/trunk_route.tcl`):
-in run conformance-4, which is not a release run, that left 212.7 um of trunk wire on 98 nets and 56.8 um of leaf wire
-on 6 nets. The detailed router has no layer range for one net; where it repairs a violation that touches a trunk net
-it routes that net again on any layer, a buffer's or clock gate's pins lie so close that their windows touch, and leaf
-nets that cross an SRAM's row horizontally have only M6. The table above is from release 1.0; no release run has been
-made with the trunk step.
+Release 1.1 is not clean against the GPU's manufacturability rules: `make conformance` fails on the clock-net layers, so
+`make signoff` itself ends with an error after the sign-off verdict. In the release 1.1 build, 212.7 um of trunk clock
+wire lies below M6 outside pin via stacks (98 of 194 trunk nets; release 1.0: 436.5 um on 156 nets) and 56.8 um of leaf
+clock wire above M5 (6 of 820 leaf nets; release 1.0: 52.7 um on 3 nets); reserved tracks and padding pass. The item
+stands in `signoff/pending` with its figures and causes after five attempts: the clock layer range in global routing
+(runs signoff-2, signoff-3), clock guides moved onto each class's layers after global routing (guides-1, release-1 to
+release-3), the trunk nets routed first and alone with M2 to M5 blocked outside their pins (conformance-3, that step
+alone), that step in the route stage, held through the full detailed route (conformance-4, release-4), and the listed
+trunk nets rerouted alone on the routed database (conformance-5, first pass only: 251.4 um on 83 nets, so not put into
+the flow). The detailed router has no layer range for one net; where it repairs a violation that touches a trunk net it
+routes that net again on any layer, also in an incremental route; a buffer's or clock gate's pins lie so close that their
+windows touch; and leaf nets that cross an SRAM's row horizontally have only M6.
 
-CI runs the test command in 37 to 45 minutes (2,249 and 2,715 s at the last two landings), against the closure
-issue's goal of about 20. On the development machine the same command takes about 21 minutes, 18 min 40 s of it the
-flow through placement (`runs/ci-1.rst`); what would cut more changes the release's netlist and placement, and no check
-was dropped.
+Since release 1.1 (commits after `1f318ff`, not in a release run): the bench's `reset_fab` run has a blocked-bank case
+that catches mutant 23, so `make function` gives 28 of 30 mutants (27 of 30 in the release run); stage input hashes no
+longer depend on the checkout's path; the conformance summary names its database relative to the checkout.
 
-Closed before release 1.0, without the ECO: setup at SS in `func` (+4.6 ps; release-1 -4.0 ps), by a 40 ps repair
-margin, and slew (0 pins over; release-1 had a 112-pin net at 0.3456 ns), by a flow-only fanout limit of 64 pins
-(`flow/fanout.tcl`; the hand-off constraints carry none). Release-3 reproduced release-2's netlist, placement, clock tree
-and final DEF bit for bit at 8 threads.
+CI ran the test command in 1,350 s at the landing of `1f318ff`, against the closure issue's goal of about 20 minutes;
+two earlier landings took 2,249 and 2,715 s. On the development machine it takes about 21
+minutes, 18 min 40 s of it the flow through placement (`runs/ci-1.rst`); what would cut more changes the release's
+netlist and placement, and no check was dropped.
+
+Closed before release 1.0, without the ECO: setup at SS in `func` (+4.6 ps in release 1.0, +8.8 ps in release 1.1;
+release-1 -4.0 ps), by a 40 ps repair margin, and slew (0 pins over; release-1 had a 112-pin net at 0.3456 ns), by a
+flow-only fanout limit of 64 pins (`flow/fanout.tcl`; the hand-off constraints carry none). Release-3 reproduced
+release-2's netlist, placement, clock tree and final DEF bit for bit at 8 threads, and release-4 reproduced
+conformance-4's.
 
 The ECO stage stays a report (`ECO_REPAIR = 0`): its route, which now keeps every untouched net's guides and runs in a
 process of its own, has not been run to its end (`runs/eco-3.rst`).
