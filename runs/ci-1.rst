@@ -52,3 +52,11 @@ test command and flow, took 1,350 s (22 min 30 s), close to the 1,280 s of ``.ci
 about a half of the two figures before it. CI item 12 of the closure issue, about 20 minutes, is therefore met within
 2.5 minutes on that run. The spread of CI's figures (1,350 to 2,715 s) is larger than any change of the test command
 between them, so a later CI run may again take longer.
+
+Again at ``c914b01``. ``.ci/run`` from a clean clone of commit ``c914b01`` (the bench's blocked-bank case and the stage
+hashes without the checkout's path), with an empty HOME and nothing else running, started at 05:10:31 UTC on
+2026-12-24 and passed in 1,487 s (24 min 47 s) on the development machine. The flow through placement took 22 min 21 s
+of it (release-4, with no checks beside its placement, took 20 min 0 s for the same stages), global placement 9 min
+48 s; the mutants check took 226 s beside it. Between this run and the first, the test command's flow is unchanged, so
+the 207 s between them come from the load of the checks that run beside the flow on the same cores.
+

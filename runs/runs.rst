@@ -181,7 +181,7 @@ named in the first column.
      - 107,161 instances, 51.9%
    * - ``ci-1`` (:doc:`ci-1`)
      - ``737d2b1``, rebuilt from an empty build folder
-     - times of the test command's parts on the development machine (about 21 min; .ci/run 1,280 s; CI reported 2,249 to 2,715 s, then 1,350 s at ``1f318ff``)
+     - times of the test command's parts on the development machine (about 21 min; .ci/run 1,280 s, 1,487 s at ``c914b01``; CI reported 2,249 to 2,715 s, then 1,350 s at ``1f318ff``)
      - 
      - 
      - 
