@@ -57,6 +57,7 @@ Again at ``c914b01``. ``.ci/run`` from a clean clone of commit ``c914b01`` (the 
 hashes without the checkout's path), with an empty HOME and nothing else running, started at 05:10:31 UTC on
 2026-12-24 and passed in 1,487 s (24 min 47 s) on the development machine. The flow through placement took 22 min 21 s
 of it (release-4, with no checks beside its placement, took 20 min 0 s for the same stages), global placement 9 min
-48 s; the mutants check took 226 s beside it. Between this run and the first, the test command's flow is unchanged, so
-the 207 s between them come from the load of the checks that run beside the flow on the same cores.
+48 s; the mutants check took 226 s beside it. Between this run and the first, the test command's flow is unchanged; the
+207 s between them were not traced further, and the checks that run beside the flow on the same cores are one likely
+cause.
 
