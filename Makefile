@@ -388,7 +388,7 @@ handoff-check:
 handoff-selftest:
 	mkdir -p $(HANDOFF)/selftest
 	test -s $(HANDOFF)/check/sfb_counter.def && test -s $(HANDOFF)/check/timing_ss.txt
-	for rule in size pins supply tracks; do
+	for rule in size pins clocks supply tracks; do
 		$(PYTHON) tests/cases/handoff/break_lef.py $$rule $(HANDOFF)/sfb_counter.lef $(HANDOFF)/selftest/$$rule.lef
 		if $(PYTHON) scripts/check_lef.py --lef $(HANDOFF)/selftest/$$rule.lef \
 			--def $(HANDOFF)/check/sfb_counter.def --tracks $(RULES)/m7_reserved.txt --tech-lef $(TECH_LEF) \
@@ -403,7 +403,7 @@ handoff-selftest:
 		echo "handoff-selftest: FAIL, the Liberty with a slow arc passed"; exit 1
 	fi
 	grep -E 'clock_to_output +tex_ready +rise .*FAIL' $(HANDOFF)/selftest/liberty.log
-	echo "handoff-selftest: PASS, a bad size, pin, supply pin and reserved track and a slow arc were caught"
+	echo "handoff-selftest: PASS, a bad size, pin, clock pin use, supply pin and reserved track and a slow arc were caught"
 
 # Everything from a clean checkout: the flow to GDS, the whole sign-off run and the own checks
 # Run every own check and the sign-off run even when one fails, and fail at the end

@@ -49,8 +49,11 @@ your top adds again. The model leaves out on-chip variation, clock uncertainty a
 apply at the top. Its setup constraints are scalars taken at a zero input transition. The SRAMs have typical views only,
 so any arc whose path starts or ends at an SRAM is an estimate, and the Liberty check marks such arcs.
 
-Note that the views carry two simplifications of the tools. The Liberty model lists ``VDD`` and ``VSS`` as plain input pins
-of zero capacitance, and the LEF abstract declares ``clk_core`` and ``clk_fab`` with ``USE SIGNAL``.
+Note that the Liberty model lists ``VDD`` and ``VSS`` as plain input pins of zero capacitance, a simplification of the
+tool that writes it. The LEF abstract declares ``clk_core`` and ``clk_fab`` with ``USE CLOCK`` and every other signal pin
+with ``USE SIGNAL``, and ``make handoff-check`` holds it to that. The views of the release 1.1 build were written before
+``make handoff`` did so, and declare the clock pins ``USE SIGNAL``; a LEF written by the same script from that build's
+database differs from them only in those two lines.
 
 Pins and keep-outs
 ------------------

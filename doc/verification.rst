@@ -202,12 +202,15 @@ from 50 ps of clock-to-output, so it shows connectivity, length and polarity, no
 Own checks of the hand-off views
 --------------------------------
 
-``make handoff-check`` holds the LEF abstract to the routed DEF (size, every pin with its edge, layer and place, M9
-supply pins, no obstruction within 0.048 um of a reserved M7 track) and the Liberty arcs of each corner to static timing
+``make handoff-check`` holds the LEF abstract to the routed DEF (size, every pin with its edge, layer and place,
+``USE CLOCK`` on the two clock pins and ``USE SIGNAL`` on the other signal pins, M9 supply pins, no obstruction within
+0.048 um of a reserved M7 track) and the Liberty arcs of each corner to static timing
 of the routed block at that corner (``tex_*`` input setup, clock to ``tex_ready``, ``axi_*`` input setup, clock to an
 ``axi_*`` output), within 6 ps. In run signoff-3 a tolerance of 5 ps or 3% let the 12 ps slow arc of the self-test pass at SS (3% of 485 ps), so the share was dropped. Arcs through an SRAM rest on its typical-only view and are
-marked as estimates. ``make handoff-selftest`` feeds a LEF with a wrong size, a moved pin, supply straps on M8 and an
-obstruction over a reserved track, and a Liberty view with one arc 12 ps slow, and expects each to fail. The Liberty check
+marked as estimates. ``make handoff-selftest`` feeds a LEF with a wrong size, a moved pin, ``clk_core`` as ``USE SIGNAL``,
+supply straps on M8 and an obstruction over a reserved track, and a Liberty view with one arc 12 ps slow, and expects each to fail (the clock-pin case, and the
+whole LEF check, were run by hand on a LEF written by the same script from release-4's database: the good LEF passes,
+each of the five bad ones fails its rule, and release-4's own LEF fails on its two clock pins). The Liberty check
 uses the same timer as the views, so it finds faults of the views (corner, loads, driving cell, parasitics), not of the
 timer.
 

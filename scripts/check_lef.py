@@ -12,6 +12,7 @@ SIDES = [
     (r"scan_", "west"),
 ]
 SUPPLIES = {"VDD": "POWER", "VSS": "GROUND"}
+CLOCKS = {"clk_core", "clk_fab"}
 ORIENTATIONS = {
     "N": lambda x, y: (x, y), "S": lambda x, y: (-x, -y), "W": lambda x, y: (-y, x), "E": lambda x, y: (y, -x),
     "FN": lambda x, y: (-x, y), "FS": lambda x, y: (x, -y), "FW": lambda x, y: (y, x), "FE": lambda x, y: (-y, -x),
@@ -184,6 +185,23 @@ def main():
         failures.append(f"pins: {len(pin_misses)} differences")
     say(f"pins {'FAIL' if pin_misses else 'PASS'}, {len(def_pins)} in the DEF, {len(lef_pins)} in the LEF")
 
+    # Clock pins USE CLOCK, every other signal pin USE SIGNAL
+    use_misses = []
+    for name, pin in sorted(lef_pins.items()):
+        if name in SUPPLIES:
+            continue
+        use = "CLOCK" if name in CLOCKS else "SIGNAL"
+        if pin["use"] != use:
+            use_misses.append(f"{name} is USE {pin['use']}, not {use}")
+    if not CLOCKS <= set(lef_pins):
+        use_misses.append(f"clock pins {sorted(CLOCKS - set(lef_pins))} are missing")
+    for miss in use_misses[:10]:
+        say(f"clocks {miss}")
+    if use_misses:
+        failures.append(f"clocks: {len(use_misses)} pins with the wrong use")
+    say(f"clocks {'FAIL' if use_misses else 'PASS'}, {' and '.join(sorted(CLOCKS))} USE CLOCK, every other signal pin "
+        f"USE SIGNAL")
+
     # Supply pins on M9
     supply_misses = []
     for name, use in SUPPLIES.items():
@@ -232,7 +250,7 @@ def main():
 
     if failures:
         stop("; ".join(failures))
-    say("PASS, size, pins, supply pins and reserved tracks")
+    say("PASS, size, pins, clock pins, supply pins and reserved tracks")
 
 
 if __name__ == "__main__":

@@ -16,6 +16,20 @@ read_db $::env(ODB)
 
 switch $view {
     lef {
+        # Declare the clock ports USE CLOCK. The abstract writer takes a pin's use from its port, which the flow leaves
+        # as SIGNAL, so copy it from the port's net, which the flow marks CLOCK.
+        set clock_ports {}
+        foreach bterm [[ord::get_db_block] getBTerms] {
+            if {[$bterm getNet] ne "NULL" && [[$bterm getNet] getSigType] eq "CLOCK"} {
+                $bterm setSigType CLOCK
+                lappend clock_ports [$bterm getName]
+            }
+        }
+        if {![llength $clock_ports]} {
+            error "no port on a clock net in $::env(ODB)"
+        }
+        puts "handoff_views: clock ports [lsort $clock_ports] declared USE CLOCK"
+
         # Bloat the occupied layers to full obstructions, because the top must route nothing over the block but the
         # reserved M7 tracks and its own M8 and M9 straps
         write_abstract_lef -bloat_occupied_layers $output

@@ -4,7 +4,7 @@
 import re
 import sys
 
-# Spoil one rule of a good abstract: size, pins, supply or tracks
+# Spoil one rule of a good abstract: size, pins, clocks, supply or tracks
 rule, source, target = sys.argv[1], sys.argv[2], sys.argv[3]
 text = open(source).read()
 
@@ -18,6 +18,11 @@ elif rule == "pins":
         left, bottom, right, top = match.groups()
         return f"RECT  {float(left) + 0.5:.3f} {bottom} {float(right) + 0.5:.3f} {top}"
     pin, count = re.subn(r"RECT +([\d.]+) ([\d.]+) ([\d.]+) ([\d.]+)", move, pin)
+    text = head + pin + tail
+elif rule == "clocks":
+    # Declare clk_core a plain signal again
+    head, pin, tail = re.split(r"(  PIN clk_core\n.*?  END clk_core\n)", text, flags=re.S)
+    pin, count = re.subn(r"USE CLOCK ;", "USE SIGNAL ;", pin)
     text = head + pin + tail
 elif rule == "supply":
     # Put the VDD straps on M8

@@ -71,7 +71,9 @@ windows touch; and leaf nets that cross an SRAM's row horizontally have only M6.
 
 Since release 1.1 (commits after `1f318ff`, not in a release run): the bench's `reset_fab` run has a blocked-bank case
 that catches mutant 23, so `make function` gives 28 of 30 mutants (27 of 30 in the release run); stage input hashes no
-longer depend on the checkout's path; the conformance summary names its database relative to the checkout.
+longer depend on the checkout's path; the conformance summary names its database relative to the checkout; `make
+handoff` declares the clock pins `USE CLOCK` in the LEF abstract, which `make handoff-check` checks (the release 1.1
+views have `USE SIGNAL` there).
 
 CI ran the test command in 1,350 s at the landing of `1f318ff`, against the closure issue's goal of about 20 minutes;
 two earlier landings took 2,249 and 2,715 s. On the development machine it takes about 21
