@@ -76,15 +76,15 @@ handoff` declares the clock pins `USE CLOCK` in the LEF abstract, which `make ha
 views have `USE SIGNAL` there).
 
 CI ran the test command in 1,350 s at the landing of `1f318ff`, against the closure issue's goal of about 20 minutes;
-two earlier landings took 2,249 and 2,715 s. On the development machine it takes about 21
-minutes, 18 min 40 s of it the flow through placement (`runs/ci-1.rst`); what would cut more changes the release's
-netlist and placement, and no check was dropped.
+two earlier landings took 2,249 and 2,715 s. On the development machine `.ci/run` from a clean clone took 1,280 s
+(`589062c`) and 1,487 s (`c914b01`), most of it the flow through placement (`runs/ci-1.rst`); what would cut more changes
+the release's netlist and placement, and no check was dropped.
 
 Closed before release 1.0, without the ECO: setup at SS in `func` (+4.6 ps in release 1.0, +8.8 ps in release 1.1;
 release-1 -4.0 ps), by a 40 ps repair margin, and slew (0 pins over; release-1 had a 112-pin net at 0.3456 ns), by a
 flow-only fanout limit of 64 pins (`flow/fanout.tcl`; the hand-off constraints carry none). Release-3 reproduced
 release-2's netlist, placement, clock tree and final DEF bit for bit at 8 threads, and release-4 reproduced
-conformance-4's.
+conformance-4's netlist, clock tree and final DEF.
 
 The ECO stage stays a report (`ECO_REPAIR = 0`): its route, which now keeps every untouched net's guides and runs in a
 process of its own, has not been run to its end (`runs/eco-3.rst`).
