@@ -39,10 +39,11 @@ PLACE_INPUTS := flow/padding.tcl flow/resize_setup.tcl flow/fanout.tcl flow/scan
 	flow/place_connect.tcl flow/place_report.tcl
 CTS_INPUTS := flow/padding.tcl flow/fanout.tcl flow/cts_setup.tcl flow/cts_repair.tcl flow/clock_balance.tcl flow/stage_report.tcl \
 	scripts/clock_report.tcl
-ROUTE_INPUTS := flow/padding.tcl flow/fanout.tcl flow/clock_classes.tcl flow/clock_guides.tcl flow/route_setup.tcl flow/route_report.tcl flow/stage_report.tcl scripts/clock_report.tcl \
-	flow/trunk_route.tcl
-# Clock trunk nets are routed alone before the rest (flow/trunk_route.tcl): the largest window round each of their pins
-# in which they may use M2 to M5, in um, and the last iteration of that routing (run conformance-4)
+GRT_INPUTS := flow/padding.tcl flow/fanout.tcl flow/clock_classes.tcl flow/clock_guides.tcl flow/route_setup.tcl flow/route_report.tcl flow/stage_report.tcl scripts/clock_report.tcl
+ROUTE_INPUTS := $(GRT_INPUTS) flow/trunk_route.tcl flow/trunk_fix.py
+# Clock trunk nets are routed alone before the rest, in two rounds of alternate tree levels, and their wires are then
+# fixed (flow/trunk_route.tcl, flow/trunk_fix.py): the largest window round each of their pins in which they may use
+# M2 to M5, in um, and the last iteration of each round (runs conformance-4 and conformance-6)
 TRUNK_WINDOW ?= 0.3
 TRUNK_ITERS ?= 3
 ECO_INPUTS := flow/eco.tcl flow/eco_route.tcl flow/fanout.tcl flow/padding.tcl flow/route_setup.tcl flow/final_setup.tcl flow/stage_report.tcl
@@ -66,17 +67,19 @@ $(if $(wildcard $(RESULTS)/1_2_yosys.v),,$(shell rm -f $(STAMPS)/synth.done))
 $(if $(wildcard $(RESULTS)/2_floorplan.odb),,$(shell rm -f $(STAMPS)/floorplan.done))
 $(if $(wildcard $(RESULTS)/3_place.odb),,$(shell rm -f $(STAMPS)/place.done))
 $(if $(wildcard $(RESULTS)/4_cts.odb),,$(shell rm -f $(STAMPS)/cts.done))
+$(if $(wildcard $(RESULTS)/5_1_grt_pre_trunk.odb),,$(shell rm -f $(STAMPS)/grt.done))
 $(if $(wildcard $(RESULTS)/5_route.odb),,$(shell rm -f $(STAMPS)/route.done))
 $(if $(and $(wildcard $(RESULTS)/5_route.odb),$(wildcard $(RESULTS)/5_route_pre_eco.odb)),,$(shell rm -f $(STAMPS)/eco.done))
 $(if $(wildcard $(RESULTS)/6_final.gds),,$(shell rm -f $(STAMPS)/final.done))
 
-.PHONY: picture-routed test placed-checks function bench-selftest size-count xcheck scan-check scan-selftest picture synth floorplan place check-place early conformance conformance-selftest handoff signoff clean FORCE
+.PHONY: picture-routed test placed-checks function bench-selftest size-count xcheck scan-check scan-selftest picture synth floorplan place grt check-place early conformance conformance-selftest handoff signoff clean FORCE
 FORCE:
 
 synth: $(STAMPS)/synth.done
 floorplan: $(STAMPS)/floorplan.done
 place: $(STAMPS)/place.done
 cts: $(STAMPS)/cts.done
+grt: $(STAMPS)/grt.done
 route: $(STAMPS)/route.done
 eco: $(STAMPS)/eco.done
 final: $(STAMPS)/final.done
@@ -136,18 +139,36 @@ $(STAMPS)/cts.done: $(STAMPS)/cts.inputs
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-cts
 	cp $< $@
 
-# Global routing with its repair, detailed routing and fill cells
-$(STAMPS)/route.inputs: $(STAMPS)/cts.done FORCE
-	$(call input_hash,$(STAMPS)/cts.done $(ROUTE_INPUTS),design libraries global-routing routing,$(DONT_USE) $(TRUNK_WINDOW) $(TRUNK_ITERS))
+# Global routing with its repair, kept as 5_1_grt_pre_trunk.odb for the route stage
+$(STAMPS)/grt.inputs: $(STAMPS)/cts.done FORCE
+	$(call input_hash,$(STAMPS)/cts.done $(GRT_INPUTS),design libraries global-routing routing,$(DONT_USE))
+
+$(STAMPS)/grt.done: $(STAMPS)/grt.inputs
+	@$(skip_if_built)
+	echo "grt: global routing and repair"
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-5_1_grt
+	cp $(RESULTS)/5_1_grt.odb $(RESULTS)/5_1_grt_pre_trunk.odb
+	cp $< $@
+
+# Clock trunk nets alone in two rounds (even, then odd tree levels), each round's wires fixed, then detailed routing
+# of the rest and fill cells
+$(STAMPS)/route.inputs: $(STAMPS)/grt.done FORCE
+	$(call input_hash,$(STAMPS)/grt.done $(ROUTE_INPUTS),design libraries global-routing routing,$(DONT_USE) $(TRUNK_WINDOW) $(TRUNK_ITERS))
 
 $(STAMPS)/route.done: $(STAMPS)/route.inputs
 	@$(skip_if_built)
-	echo "route: global routing and repair"
-	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-5_1_grt
-	echo "route: clock trunk nets alone, on M6 and M7 above their pins"
-	cp $(RESULTS)/5_1_grt.odb $(RESULTS)/5_1_grt_pre_trunk.odb
-	IN=$(RESULTS)/5_1_grt_pre_trunk.odb OUT=$(RESULTS)/5_1_grt.odb WINDOW=$(TRUNK_WINDOW) ITERS=$(TRUNK_ITERS) \
-		THREADS=$(NUM_CORES) SFB_FLOW=flow $(OPENROAD) -exit -no_splash flow/trunk_route.tcl | tee $(LOGS)/5_1_trunk_route.log
+	test -s $(RESULTS)/5_1_grt_pre_trunk.odb || { echo "route: 5_1_grt_pre_trunk.odb is gone, run make grt"; exit 1; }
+	in=$(RESULTS)/5_1_grt_pre_trunk.odb
+	for round in 0 1; do
+		echo "route: clock trunk nets of round $$round alone, on M6 and M7 above their pins"
+		IN=$$in OUT=$(RESULTS)/5_1_trunk_$$round.odb WINDOW=$(TRUNK_WINDOW) ITERS=$(TRUNK_ITERS) ROUND=$$round \
+			THREADS=$(NUM_CORES) SFB_FLOW=flow $(OPENROAD) -exit -no_splash flow/trunk_route.tcl | tee $(LOGS)/5_1_trunk_route_$$round.log
+		echo "route: wires of round $$round fixed"
+		IN=$(RESULTS)/5_1_trunk_$$round.odb OUT=$(RESULTS)/5_1_trunk_$${round}_fixed.odb NETS=$(RESULTS)/5_1_trunk_$$round.odb.nets \
+			DRC=$(RESULTS)/5_1_trunk_$$round.odb.drc.rpt $(OPENROAD) -python -exit flow/trunk_fix.py | tee $(LOGS)/5_1_trunk_fix_$$round.log
+		in=$(RESULTS)/5_1_trunk_$${round}_fixed.odb
+	done
+	cp $$in $(RESULTS)/5_1_grt.odb
 	echo "route: detailed routing and fill cells"
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $< $@

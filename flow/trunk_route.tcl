@@ -2,16 +2,24 @@
 #
 # The detailed router has no layer range for one net, and it keeps to a guide's footprint but not its layer (runs
 # guides-1, release-1 to release-3). This step routes the trunk nets alone on the global-routed database: the guides of
-# every other signal net are taken off for the step, so that the router leaves those nets unrouted; and M2 to M5 are
-# blocked everywhere but in a window round each trunk pin. A window is at most WINDOW um wide on each side of its pin
-# and stops short of the middle between it and any other trunk pin, so that two pins of a net cannot be joined below
-# M6, unless they lie so close that each window would fall under 0.1 um, which pin access needs (run conformance-4:
-# with M2 for vias only and windows down to 0.02 um, two nets found no path). The step then takes the blockages off, gives the
-# other nets their guides back and writes the database, whose trunk wires the detailed router keeps while it routes
-# the rest (it reroutes a kept net only where it repairs a violation).
+# every other net that has no wires yet are taken off for the step, so that the router leaves those nets unrouted; and
+# M2 to M5 are blocked everywhere but in a window round each pin of the nets of the step. A window is at most WINDOW um
+# wide on each side of its pin and stops short of the middle between it and any other pin of a cell on a trunk net, so
+# that two pins of a net cannot be joined below M6 and the pins of the nets routed later keep their access, unless
+# they lie so close that each window would fall under 0.1 um, which pin access needs (run conformance-4: with M2 for
+# vias only and windows down to 0.02 um, two nets found no path). The step then takes the blockages off, gives the
+# other nets their guides back and writes the database.
+#
+# ROUND selects the nets of the step by their depth in the tree, counted in cells from the clock pin: 0 for even
+# depths, 1 for odd depths, all for every trunk net. A buffer's or clock gate's input and output pins lie about 0.1 um
+# apart, so their windows touch; routed in two rounds, a net's windows never touch those of the next level's nets
+# (run conformance-4: chains of touching windows of different nets let the router join two pins of one net on M2 and
+# M3). flow/trunk_fix.py then marks the wires of the round FIXED, so that later rounds and the full detailed route
+# keep them (run conformance-6). The names of the round's nets, and of the earlier nets that it could route again, are
+# written to OUT.nets.
 #
 # Run in a process of its own, from the project's root:
-#   IN=<5_1_grt.odb> OUT=<.odb> WINDOW=0.25 ITERS=3 THREADS=8 SFB_FLOW=flow openroad -exit -no_splash flow/trunk_route.tcl
+#   IN=<.odb> OUT=<.odb> WINDOW=0.3 ITERS=3 THREADS=8 ROUND=0 SFB_FLOW=flow openroad -exit -no_splash flow/trunk_route.tcl
 # WINDOW is the largest margin in um round each pin's box; ITERS is the detailed router's last iteration.
 
 read_db $::env(IN)
@@ -23,15 +31,59 @@ set classes [clock_net_classes $block]
 set trunk [dict get $classes trunk]
 set trunk_names [dict create]
 foreach net $trunk { dict set trunk_names [$net getName] 1 }
-puts "trunk_route: [llength $trunk] trunk nets, [llength [dict get $classes leaf]] leaf nets"
 
-# Take the guides off every other signal net for this step, and keep them to give back
+# Depth of a trunk net: 0 where a block pin drives it, else one more than the trunk net into its driver
+proc trunk_depth {net} {
+    global trunk_names depth_of
+    set name [$net getName]
+    if {[info exists depth_of($name)]} { return $depth_of($name) }
+    set depth_of($name) 0
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL"} {
+        foreach iterm [[$driver getInst] getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set in [$iterm getNet]
+            if {$in ne "NULL" && [dict exists $trunk_names [$in getName]]} {
+                set depth_of($name) [expr {[trunk_depth $in] + 1}]
+                break
+            }
+        }
+    }
+    return $depth_of($name)
+}
+set round [expr {[info exists ::env(ROUND)] ? $::env(ROUND) : "all"}]
+if {$round ni {0 1 all}} { error "trunk_route: ROUND is $round, not 0, 1 or all" }
+set nets {}
+foreach net $trunk {
+    if {$round eq "all" || [trunk_depth $net] % 2 == $round} { lappend nets $net }
+}
+set net_names [dict create]
+foreach net $nets { dict set net_names [$net getName] 1 }
+# Nets of an earlier round whose wires were left ROUTED (flow/trunk_fix.py) may be routed again in this round: their
+# pins get windows too
+set open_nets $nets
+set reopened 0
+foreach net $trunk {
+    if {[dict exists $net_names [$net getName]] || [$net getWire] eq "NULL"} continue
+    if {[$net getWireType] ne "FIXED"} { lappend open_nets $net; incr reopened }
+}
+set open_names [dict create]
+foreach net $open_nets { dict set open_names [$net getName] 1 }
+puts "trunk_route: [llength $trunk] trunk nets, [llength [dict get $classes leaf]] leaf nets; round $round routes [llength $nets], with windows for $reopened routed but not fixed"
+
+# Take the guides off every other signal net that has no wires yet, and keep them to give back
 set saved_guides {}
 set hidden 0
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
-    if {[dict exists $trunk_names [$net getName]]} continue
-    if {[$net getWire] ne "NULL"} { error "trunk_route: [$net getName] is already routed" }
+    if {[dict exists $net_names [$net getName]]} {
+        if {[$net getWire] ne "NULL"} { error "trunk_route: [$net getName] is already routed" }
+        continue
+    }
+    if {[$net getWire] ne "NULL"} {
+        if {![dict exists $trunk_names [$net getName]]} { error "trunk_route: [$net getName] is already routed" }
+        continue
+    }
     set guides [$net getGuides]
     if {[llength $guides] == 0} continue
     foreach guide $guides {
@@ -68,15 +120,40 @@ proc box_gap {a b} {
     return [expr {max($dx, $dy)}]
 }
 
-# Windows: each pin's box grown by WINDOW, or by less where another trunk pin is near, of any trunk net, leaving at
-# least a blocked strip of SEPARATION between the two windows. Windows of different nets must not touch either: a
-# chain of them would let the router join two pins of one net below M6 (run conformance-4, first try).
+# Windows: each pin's box of the round's nets grown by WINDOW, or by less where another pin of a cell on a trunk net is
+# near, leaving at least a blocked strip of SEPARATION between the window and that pin's window. Windows of different
+# nets must not touch either: a chain of them would let the router join two pins of one net below M6 (run
+# conformance-4, first try); and a trunk wire over the output pin of a leaf net's driver would take that pin's access
+# once the wire is fixed.
 set w_max [expr {round($::env(WINDOW) * $dbu)}]
 set separation [expr {round(0.05 * $dbu)}]
 set w_min [expr {round(0.1 * $dbu)}]
 set pins {}
+set own {}
+set seen_iterms [dict create]
+foreach net $open_nets {
+    foreach box [pin_boxes $net] { lappend pins $box; lappend own 1 }
+}
 foreach net $trunk {
-    foreach box [pin_boxes $net] { lappend pins $box }
+    foreach iterm [$net getITerms] {
+        foreach other [[$iterm getInst] getITerms] {
+            if {[$other getSigType] in {POWER GROUND}} continue
+            set other_net [$other getNet]
+            if {$other_net eq "NULL" || [dict exists $open_names [$other_net getName]]} continue
+            set key [[$other getInst] getName]/[[$other getMTerm] getName]
+            if {[dict exists $seen_iterms $key]} continue
+            dict set seen_iterms $key 1
+            set b [$other getBBox]
+            lappend pins [list [$b xMin] [$b yMin] [$b xMax] [$b yMax]]
+            lappend own 0
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        if {[dict exists $open_names [$net getName]]} continue
+        set b [$bterm getBBox]
+        lappend pins [list [$b xMin] [$b yMin] [$b xMax] [$b yMax]]
+        lappend own 0
+    }
 }
 # Bin the pins on a 2 um grid, so that each pin is compared with its neighbours only
 set bin [expr {2 * $dbu}]
@@ -91,8 +168,10 @@ foreach box $pins {
 }
 set windows {}
 set narrowed 0
-set index 0
+set index -1
 foreach box $pins {
+    incr index
+    if {![lindex $own $index]} continue
     lassign $box x0 y0 x1 y1
     set w $w_max
     set seen [dict create]
@@ -109,9 +188,8 @@ foreach box $pins {
     }
     if {$w < $w_max} { incr narrowed }
     lappend windows [list [expr {$x0 - $w}] [expr {$y0 - $w}] [expr {$x1 + $w}] [expr {$y1 + $w}]]
-    incr index
 }
-puts "trunk_route: [llength $windows] pin windows of at most $::env(WINDOW) um, $narrowed narrowed by a near trunk pin"
+puts "trunk_route: [llength $windows] pin windows of at most $::env(WINDOW) um, $narrowed narrowed by a near pin, [expr {[llength $pins] - [llength $windows]}] other pins kept clear"
 
 # The die less the windows, as rectangles: slabs between every window edge in y, merged upward where equal
 set die [$block getDieArea]
@@ -174,7 +252,10 @@ foreach entry $saved_guides {
     odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] $congested
 }
 set routed 0
-foreach net $trunk { if {[$net getWire] ne "NULL"} { incr routed } }
-puts "trunk_route: $routed of [llength $trunk] trunk nets routed, guides given back to $hidden nets"
-if {$routed != [llength $trunk]} { error "trunk_route: [expr {[llength $trunk] - $routed}] trunk nets without wires" }
+foreach net $nets { if {[$net getWire] ne "NULL"} { incr routed } }
+puts "trunk_route: $routed of [llength $nets] nets of round $round routed, guides given back to $hidden nets"
+if {$routed != [llength $nets]} { error "trunk_route: [expr {[llength $nets] - $routed}] nets of round $round without wires" }
+set list [open $::env(OUT).nets w]
+foreach net $open_nets { puts $list [$net getName] }
+close $list
 write_db $::env(OUT)
