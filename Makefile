@@ -41,11 +41,15 @@ CTS_INPUTS := flow/padding.tcl flow/fanout.tcl flow/cts_setup.tcl flow/cts_repai
 	scripts/clock_report.tcl
 GRT_INPUTS := flow/padding.tcl flow/fanout.tcl flow/clock_classes.tcl flow/clock_guides.tcl flow/route_setup.tcl flow/route_report.tcl flow/stage_report.tcl scripts/clock_report.tcl
 ROUTE_INPUTS := $(GRT_INPUTS) flow/trunk_route.tcl flow/trunk_fix.py
-# Clock trunk nets are routed alone before the rest, in two rounds of alternate tree levels, and their wires are then
-# fixed (flow/trunk_route.tcl, flow/trunk_fix.py): the largest window round each of their pins in which they may use
-# M2 to M5, in um, and the last iteration of each round (runs conformance-4 and conformance-6)
+# Clock trunk nets are routed alone before the rest (flow/trunk_route.tcl, and flow/trunk_fix.py between rounds): the
+# largest window round each of their pins in which they may use M2 to M5, in um, and the last iteration of each round
+# (runs conformance-4 and conformance-6)
 TRUNK_WINDOW ?= 0.3
 TRUNK_ITERS ?= 3
+# The rounds of the trunk step: "all" routes every trunk net in one round and fixes nothing (release 1.1); "0 1" routes
+# even, then odd tree levels and fixes each round's clean wires, which held them through the full route but left the
+# nets with violations in their round to it (run conformance-6: 266.9 um below M6 against 212.7 with "all")
+TRUNK_ROUNDS ?= all
 ECO_INPUTS := flow/eco.tcl flow/eco_route.tcl flow/fanout.tcl flow/padding.tcl flow/route_setup.tcl flow/final_setup.tcl flow/stage_report.tcl
 FINAL_INPUTS := flow/final_setup.tcl flow/final_report.tcl flow/stage_report.tcl scripts/clock_report.tcl
 
@@ -150,23 +154,26 @@ $(STAMPS)/grt.done: $(STAMPS)/grt.inputs
 	cp $(RESULTS)/5_1_grt.odb $(RESULTS)/5_1_grt_pre_trunk.odb
 	cp $< $@
 
-# Clock trunk nets alone in two rounds (even, then odd tree levels), each round's wires fixed, then detailed routing
-# of the rest and fill cells
+# Clock trunk nets alone, in the rounds of TRUNK_ROUNDS (each round of two fixed), then detailed routing of the rest
+# and fill cells
 $(STAMPS)/route.inputs: $(STAMPS)/grt.done FORCE
-	$(call input_hash,$(STAMPS)/grt.done $(ROUTE_INPUTS),design libraries global-routing routing,$(DONT_USE) $(TRUNK_WINDOW) $(TRUNK_ITERS))
+	$(call input_hash,$(STAMPS)/grt.done $(ROUTE_INPUTS),design libraries global-routing routing,$(DONT_USE) $(TRUNK_WINDOW) $(TRUNK_ITERS) $(TRUNK_ROUNDS))
 
 $(STAMPS)/route.done: $(STAMPS)/route.inputs
 	@$(skip_if_built)
 	test -s $(RESULTS)/5_1_grt_pre_trunk.odb || { echo "route: 5_1_grt_pre_trunk.odb is gone, run make grt"; exit 1; }
 	in=$(RESULTS)/5_1_grt_pre_trunk.odb
-	for round in 0 1; do
+	for round in $(TRUNK_ROUNDS); do
 		echo "route: clock trunk nets of round $$round alone, on M6 and M7 above their pins"
 		IN=$$in OUT=$(RESULTS)/5_1_trunk_$$round.odb WINDOW=$(TRUNK_WINDOW) ITERS=$(TRUNK_ITERS) ROUND=$$round \
 			THREADS=$(NUM_CORES) SFB_FLOW=flow $(OPENROAD) -exit -no_splash flow/trunk_route.tcl | tee $(LOGS)/5_1_trunk_route_$$round.log
-		echo "route: wires of round $$round fixed"
-		IN=$(RESULTS)/5_1_trunk_$$round.odb OUT=$(RESULTS)/5_1_trunk_$${round}_fixed.odb NETS=$(RESULTS)/5_1_trunk_$$round.odb.nets \
-			DRC=$(RESULTS)/5_1_trunk_$$round.odb.drc.rpt $(OPENROAD) -python -exit flow/trunk_fix.py | tee $(LOGS)/5_1_trunk_fix_$$round.log
-		in=$(RESULTS)/5_1_trunk_$${round}_fixed.odb
+		in=$(RESULTS)/5_1_trunk_$$round.odb
+		if [ "$$round" != all ]; then
+			echo "route: wires of round $$round fixed"
+			IN=$$in OUT=$(RESULTS)/5_1_trunk_$${round}_fixed.odb NETS=$$in.nets DRC=$$in.drc.rpt \
+				$(OPENROAD) -python -exit flow/trunk_fix.py | tee $(LOGS)/5_1_trunk_fix_$$round.log
+			in=$(RESULTS)/5_1_trunk_$${round}_fixed.odb
+		fi
 	done
 	cp $$in $(RESULTS)/5_1_grt.odb
 	echo "route: detailed routing and fill cells"
@@ -178,10 +185,11 @@ $(STAMPS)/eco.inputs: $(STAMPS)/route.done FORCE
 	$(call input_hash,$(STAMPS)/route.done $(ECO_INPUTS),design libraries eco routing,$(DONT_USE))
 
 # Every round starts from the database that routing wrote, kept as 5_route_pre_eco.odb. The checksum of the last
-# ECO result tells a rerouted 5_route.odb from one that an earlier round wrote.
+# ECO result tells a rerouted 5_route.odb from one that an earlier round wrote; it holds the content only, since a
+# checksum file with the path would find an older build through a link to the same folder (run conformance-6).
 $(STAMPS)/eco.done: $(STAMPS)/eco.inputs
 	@$(skip_if_built)
-	if sha256sum --status -c $(RESULTS)/5_route_eco.sha256 2>/dev/null; then
+	if [ -s $(RESULTS)/5_route_eco.sha256 ] && cmp -s <(sha256sum < $(RESULTS)/5_route.odb) $(RESULTS)/5_route_eco.sha256; then
 		test -s $(RESULTS)/5_route_pre_eco.odb || { echo "eco: 5_route_pre_eco.odb is gone, route again"; exit 1; }
 	else
 		echo "eco: keeping the routed database as 5_route_pre_eco.odb"
@@ -199,7 +207,7 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.inputs
 	else
 		cp $(RESULTS)/5_route_pre_eco.odb $(RESULTS)/5_route.odb
 	fi
-	sha256sum $(RESULTS)/5_route.odb > $(RESULTS)/5_route_eco.sha256
+	sha256sum < $(RESULTS)/5_route.odb > $(RESULTS)/5_route_eco.sha256
 	cat $(REPORTS)/5_4_eco_summary.rpt
 	cp $< $@
 

@@ -134,7 +134,9 @@ set seen_iterms [dict create]
 foreach net $open_nets {
     foreach box [pin_boxes $net] { lappend pins $box; lappend own 1 }
 }
-foreach net $trunk {
+# In two rounds, the other pins of the cells on trunk nets are kept clear too; one round (ROUND all, the step of
+# release 1.1) narrows windows by trunk pins only
+foreach net [expr {$round eq "all" ? {} : $trunk}] {
     foreach iterm [$net getITerms] {
         foreach other [[$iterm getInst] getITerms] {
             if {[$other getSigType] in {POWER GROUND}} continue
