@@ -215,3 +215,14 @@ named in the first column.
      - 0
      - 0 beyond stock classes
      - 107,161 instances, 51.9%
+   * - ``conformance-6`` (:doc:`conformance-6`)
+     - ``993f02e``'s route stage (two trunk rounds, fixed wires) on release-4's global route; ECO stage onward with
+       the record's checksum fix
+     - GDS and the whole sign-off run in func and shift (SIGNOFF PASS, 29 checks, not recorded); conformance FAIL, trunk
+       266.9 um on 101 nets, leaf 58.0 um on 7 nets
+     - +6.2 / +395.7 (clk_fab from the flow's final report)
+     - 0
+     - +4.4 / +7.1 (clk_fab from the flow's final report)
+     - 0
+     - 0 after detailed routing
+     - 107,161 instances, 51.9%
