@@ -315,8 +315,8 @@ most 0.5 um of wire, which leaves room for the landing and track jogs on M2 to M
 other group below M6 counts against the trunk, as does any trunk wire above M7. A leaf net may have no wire and no via above
 M5.
 
-The flow holds the classes in three steps, and none is enough on its own (runs ``signoff-3``, ``guides-1`` and
-``conformance-4``). Global routing gives M6 and M7 to the clock nets that it takes for trunk nets, but it takes a net
+The flow holds the classes in three steps, and none is enough on its own (runs ``signoff-3``, ``guides-1``,
+``conformance-4`` and ``conformance-6``). Global routing gives M6 and M7 to the clock nets that it takes for trunk nets, but it takes a net
 that drives clock gates for a leaf and one that drives SRAM clock pins for a trunk. After global routing,
 ``flow/clock_guides.tcl`` sorts the clock nets into the classes above and moves every guide that carries wire off its
 class's layers to the layer of the same direction inside them, with square guides at both ends on the layers between.
@@ -328,6 +328,14 @@ where it repairs a violation that touches one: it then routes that trunk net aga
 still runs on M2 to M5 where the full route repaired a trunk net, and where a buffer's or clock gate's pins lie so
 close that their windows touch. Leaf nets that cross an SRAM horizontally, where M1 to M4 are blocked and M5 runs
 north-south, are routed on M6.
+
+With ``TRUNK_ROUNDS="0 1"`` the step runs in two rounds instead, first the trunk nets at even depths of the tree
+(counted in cells from the clock pin), then those at odd depths, so that a buffer's input and output windows are never
+open together, and its windows also stop short of every other pin of a cell on a trunk net. After each round
+``flow/trunk_fix.py`` marks the round's wires FIXED, except on nets that the round's router report names in a violation
+other than one with the round's own blockages; the next round and the full route keep fixed wires. Run
+``conformance-6`` showed the fixed wires held exactly, but the nets left with a violation in their round went to the
+full route and came back worse than in one round, so the default stays one round.
 
 Every flop, clock gate and combinational cell with four or more inputs gets one site (0.054 um) of padding on each side. No
 other cell, tap cells included, may overlap the site next to either side of such a cell in its row. Fill and decap cells are

@@ -43,7 +43,7 @@ and `shift`, unless the row names another source.
 | Scan chains | 16 chains of at most 800, one clock each | 15 of 636 or 637 on clk_core, 186 on clk_fab, all shift in order | `make scan-check` |
 | Coverage | 90% of lines and of branches | 99.2% and 98.4% | signoff `coverage` |
 | Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 20 of 20 | signoff `mutants` |
-| Conformance | clean | reserved tracks and padding pass; 212.7 um of trunk (98 of 194 nets) and 56.8 um of leaf (6 of 820 nets) clock wire off their layers (**miss**, after five attempts; see Status) | `make conformance` |
+| Conformance | clean | reserved tracks and padding pass; 212.7 um of trunk (98 of 194 nets) and 56.8 um of leaf (6 of 820 nets) clock wire off their layers (**miss**, after six attempts; see Status) | `make conformance` |
 | Hand-off views | built and checked | GDS, LEF, Liberty and SPEF at SS, TT and FF, netlist, SDC, scan chains; own checks pass | `make handoff`, `handoff-check` |
 
 ## Status
@@ -60,12 +60,14 @@ Release 1.1 is not clean against the GPU's manufacturability rules: `make confor
 `make signoff` itself ends with an error after the sign-off verdict. In the release 1.1 build, 212.7 um of trunk clock
 wire lies below M6 outside pin via stacks (98 of 194 trunk nets; release 1.0: 436.5 um on 156 nets) and 56.8 um of leaf
 clock wire above M5 (6 of 820 leaf nets; release 1.0: 52.7 um on 3 nets); reserved tracks and padding pass. The item
-stands in `signoff/pending` with its figures and causes after five attempts: the clock layer range in global routing
+stands in `signoff/pending` with its figures and causes after six attempts: the clock layer range in global routing
 (runs signoff-2, signoff-3), clock guides moved onto each class's layers after global routing (guides-1, release-1 to
 release-3), the trunk nets routed first and alone with M2 to M5 blocked outside their pins (conformance-3, that step
 alone), that step in the route stage, held through the full detailed route (conformance-4, release-4), and the listed
 trunk nets rerouted alone on the routed database (conformance-5, first pass only: 251.4 um on 83 nets, so not put into
-the flow). The detailed router has no layer range for one net; where it repairs a violation that touches a trunk net it
+the flow), and, after release 1.1, the trunk nets routed in two rounds of alternate tree levels with each round's clean
+wires fixed (conformance-6: the fixed wires held through the full route, but the nets that a round left with a violation
+were routed again, 266.9 um on 101 nets, so the flow keeps one round by default and offers two as `TRUNK_ROUNDS="0 1"`). The detailed router has no layer range for one net; where it repairs a violation that touches a trunk net it
 routes that net again on any layer, also in an incremental route; a buffer's or clock gate's pins lie so close that their
 windows touch; and leaf nets that cross an SRAM's row horizontally have only M6.
 
@@ -73,7 +75,9 @@ Since release 1.1 (commits after `1f318ff`, not in a release run): the bench's `
 that catches mutant 23, so `make function` gives 28 of 30 mutants (27 of 30 in the release run); stage input hashes no
 longer depend on the checkout's path; the conformance summary names its database relative to the checkout; `make
 handoff` declares the clock pins `USE CLOCK` in the LEF abstract, which `make handoff-check` checks (the release 1.1
-views have `USE SIGNAL` there).
+views have `USE SIGNAL` there); global routing is a stage of its own (`make grt`); the ECO stage's checksum of the
+routed database holds its content only (with the path, a copy of a build folder took an older build's database,
+`runs/conformance-6.rst`).
 
 CI ran the test command in 1,350 s at the landing of `1f318ff`, against the closure issue's goal of about 20 minutes;
 two earlier landings took 2,249 and 2,715 s. On the development machine `.ci/run` from a clean clone took 1,280 s
@@ -106,7 +110,7 @@ SIGNOFF PASS is signed off), OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME`
 | Command | What it does |
 |---|---|
 | `make test` | The test command, run by CI: lock, design, bench, coverage and mutants through `signoff`, and the four-state check, beside the flow through placement, the floorplan check, the scan check and the early sign-off |
-| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco`, `make final` | Flow stages; each is redone only when the content of its inputs changes |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make final` | Flow stages; each is redone only when the content of its inputs changes |
 | `make signoff` | Everything from a clean checkout to GDS, every own check and the whole `signoff run` (`SIGNOFF_FLAGS=--record` to record) |
 | `make check-place` | Holds the placed design to the floorplan and scan targets |
 | `make xcheck` | Four-state simulation in Icarus: no control output unknown after reset |
