@@ -67,9 +67,11 @@ alone), that step in the route stage, held through the full detailed route (conf
 trunk nets rerouted alone on the routed database (conformance-5, first pass only: 251.4 um on 83 nets, so not put into
 the flow), and, after release 1.1, the trunk nets routed in two rounds of alternate tree levels with each round's clean
 wires fixed (conformance-6: the fixed wires held through the full route, but the nets that a round left with a violation
-were routed again, 266.9 um on 101 nets, so the flow keeps one round by default and offers two as `TRUNK_ROUNDS="0 1"`). The detailed router has no layer range for one net; where it repairs a violation that touches a trunk net it
-routes that net again on any layer, also in an incremental route; a buffer's or clock gate's pins lie so close that their
-windows touch; and leaf nets that cross an SRAM's row horizontally have only M6.
+were routed again, 266.9 um on 101 nets, so the flow keeps one round by default and offers two as `TRUNK_ROUNDS="0 1"`).
+The detailed router has no layer range for one net; where it repairs a violation that touches a trunk net it routes
+that net again on any layer, also in an incremental route, and a net that keeps a violation in its trunk round cannot be
+fixed; a buffer's or clock gate's pins lie so close that their windows touch; and leaf nets that cross an SRAM's row
+horizontally have only M6.
 
 Since release 1.1 (commits after `1f318ff`, not in a release run): the bench's `reset_fab` run has a blocked-bank case
 that catches mutant 23, so `make function` gives 28 of 30 mutants (27 of 30 in the release run); stage input hashes no
