@@ -61,3 +61,8 @@ of it (release-4, with no checks beside its placement, took 20 min 0 s for the s
 207 s between them were not traced further, and the checks that run beside the flow on the same cores are one likely
 cause.
 
+
+Again at ``4191e2a``. ``.ci/run`` from a clean clone of commit ``4191e2a`` (route stage with ``TRUNK_ROUNDS``, which
+the test command does not reach), with an empty HOME and nothing else running, started at 10:43:24 UTC on 2026-12-24
+and passed in 1,285 s (21 min 25 s) on the development machine. CI itself reported 1,416 s at the landing of
+``c683d26``.
