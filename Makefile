@@ -76,7 +76,7 @@ $(if $(wildcard $(RESULTS)/5_route.odb),,$(shell rm -f $(STAMPS)/route.done))
 $(if $(and $(wildcard $(RESULTS)/5_route.odb),$(wildcard $(RESULTS)/5_route_pre_eco.odb)),,$(shell rm -f $(STAMPS)/eco.done))
 $(if $(wildcard $(RESULTS)/6_final.gds),,$(shell rm -f $(STAMPS)/final.done))
 
-.PHONY: picture-routed test placed-checks function bench-selftest size-count xcheck scan-check scan-selftest picture synth floorplan place grt check-place early conformance conformance-selftest handoff signoff clean FORCE
+.PHONY: clock-check clock-selftest check-place-selftest picture-routed test placed-checks function bench-selftest size-count xcheck scan-check scan-selftest picture synth floorplan place grt check-place early conformance conformance-selftest handoff signoff clean FORCE
 FORCE:
 
 synth: $(STAMPS)/synth.done
@@ -230,7 +230,7 @@ FUNCTION_JOBS ?= 4
 test:
 	$(MAKE) -j 3 function xcheck placed-checks
 
-placed-checks: check-place scan-check early
+placed-checks: check-place check-place-selftest scan-check early
 
 function:
 	$(SIGNOFF) run signoff/sfb_counter.toml --only lock,design,bench,coverage,mutants -j $(FUNCTION_JOBS) \
@@ -300,8 +300,50 @@ check-place: $(STAMPS)/place.done
 	@ODB=$(RESULTS)/3_place.odb RULES=$(RULES) $(OPENROAD) -exit -no_splash -threads $(NUM_CORES) \
 		scripts/check_floorplan.tcl | tee $(BUILD)/check_floorplan.log
 
+# Show that the SLVT limit fails on a copy of the placed database with 30% SLVT cells
+check-place-selftest: $(STAMPS)/place.done
+	mkdir -p $(BUILD)/check_place_selftest
+	ODB=$(RESULTS)/3_place.odb OUT_ODB=$(BUILD)/check_place_selftest/slvt_swap.odb SCRIPTS=$(CURDIR)/scripts \
+		$(OPENROAD) -exit -no_splash tests/cases/limits/slvt_swap.tcl | grep "^slvt_swap:"
+	if ODB=$(BUILD)/check_place_selftest/slvt_swap.odb RULES=$(RULES) $(OPENROAD) -exit -no_splash -threads $(NUM_CORES) \
+		scripts/check_floorplan.tcl > $(BUILD)/check_place_selftest/slvt_swap.log 2>&1; then
+		echo "check-place-selftest: FAIL, 30% SLVT cells passed"; exit 1
+	fi
+	grep "^check_floorplan: FAIL  SLVT" $(BUILD)/check_place_selftest/slvt_swap.log
+	rm $(BUILD)/check_place_selftest/slvt_swap.odb
+	echo "check-place-selftest: PASS, the SLVT share was caught"
+
 early: $(STAMPS)/place.done
 	$(SIGNOFF) run signoff/sfb_counter.toml -j $(NUM_CORES) --early $(RESULTS)/3_place.odb --out $(BUILD)/signoff-early
+
+# Clock skew and insertion delay of clk_core at SS, and the SLVT share, of the routed design against their limits
+CLOCK_CHECK = $(ORFS) DONT_USE_CELLS="$(DONT_USE)" RUN_SCRIPT=$(CURDIR)/scripts/clock_check.tcl RUN_LOG_NAME_STEM=6_clock_check
+
+clock-check: $(STAMPS)/final.done
+	$(CLOCK_CHECK) run
+
+# Plant a late leaf buffer, a slow root and 30% SLVT cells in copies of the routed database, each in a flow variant of
+# its own with the routed SDC and SPEF. Each copy must fail its limit.
+CLOCK_CASES := late_leaf:skew slow_root:insertion slvt_swap:SLVT
+
+clock-selftest: $(STAMPS)/final.done
+	for entry in $(CLOCK_CASES); do
+		name=$${entry%%:*}
+		limit=$${entry#*:}
+		dir=$(dir $(RESULTS))clock_$$name
+		echo "clock-selftest: case $$name"
+		mkdir -p $$dir
+		ODB=$(RESULTS)/6_final.odb OUT_ODB=$$dir/6_final.odb SCRIPTS=$(CURDIR)/scripts \
+			$(OPENROAD) -exit -no_splash tests/cases/limits/$$name.tcl | grep "^$$name:"
+		cp $(RESULTS)/6_final.sdc $$dir/
+		ln -sfn $(RESULTS)/6_final.spef $$dir/6_final.spef
+		if $(CLOCK_CHECK) FLOW_VARIANT=clock_$$name run > $$dir/clock_check.log 2>&1; then
+			echo "clock-selftest: FAIL, $$name passed the clock check"; exit 1
+		fi
+		grep -E "^clock_(report|check): FAIL $$limit " $$dir/clock_check.log
+		rm $$dir/6_final.odb
+	done
+	echo "clock-selftest: PASS, the late leaf, the slow root and the SLVT share were caught"
 
 # Conformance report on the routed database
 conformance: $(STAMPS)/final.done
@@ -440,8 +482,8 @@ handoff-selftest:
 # own checks' output follows the sign-off run's
 signoff: final
 	status=0
-	$(MAKE) -k xcheck check-place scan-check scan-selftest conformance conformance-selftest handoff handoff-check \
-		handoff-selftest > $(BUILD)/own-checks.log 2>&1 &
+	$(MAKE) -k xcheck check-place check-place-selftest scan-check scan-selftest clock-check clock-selftest conformance \
+		conformance-selftest handoff handoff-check handoff-selftest > $(BUILD)/own-checks.log 2>&1 &
 	checks=$$!
 	$(SIGNOFF) run signoff/sfb_counter.toml -j $(NUM_CORES) --out $(BUILD)/signoff $(SIGNOFF_FLAGS) || status=1
 	wait $$checks || status=1
@@ -449,4 +491,5 @@ signoff: final
 	exit $$status
 
 clean:
-	rm -rf $(BUILD)/flow $(STAMPS) $(RULES) $(BUILD)/signoff-early $(BUILD)/signoff-function $(BUILD)/check_floorplan.log
+	rm -rf $(BUILD)/flow $(STAMPS) $(RULES) $(BUILD)/signoff-early $(BUILD)/signoff-function $(BUILD)/check_floorplan.log \
+		$(BUILD)/check_place_selftest

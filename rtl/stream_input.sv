@@ -58,7 +58,7 @@ module stream_input
   logic head_adjacent;
   lane_t [7:0] head_lanes;
   logic head_leaves;
-  logic last_step_valid;
+  logic window_open;
   logic bubble;
   logic config_seen;
   logic [1:0] occupancy;
@@ -142,8 +142,9 @@ module stream_input
   assign head_adjacent = skid_full ? skid_adjacent : input_adjacent;
   assign head_lanes = skid_full ? skid_lanes : input_lanes;
 
-  // Insert a bubble where a stall has closed the gap between two beats that were not transferred back to back
-  assign bubble = PAIRED && last_step_valid && !head_adjacent;
+  // Insert a bubble where a stall has closed the gap between the two beats of an open window, which were not
+  // transferred back to back
+  assign bubble = PAIRED && window_open && !head_adjacent;
 
   // Hand the head to the weighting stage or to configuration control
   assign config_valid = head_valid && head_config && !hold;
@@ -152,11 +153,24 @@ module stream_input
   assign beat = head_lanes;
   assign config_lane = head_lanes[0];
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      last_step_valid <= 1'b0;
-    end else if (advance) begin
-      last_step_valid <= beat_valid;
+  // Track the open window
+  // A step that carries a beat opens a window or closes the open one, as the sort units' first_valid does. Below a
+  // window of 16 the flag is unread and keeps the plain register that the window-8 netlist was synthesised from.
+  if (PAIRED) begin : g_pair
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        window_open <= 1'b0;
+      end else if (advance) begin
+        window_open <= beat_valid && !window_open;
+      end
+    end
+  end else begin : g_single
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        window_open <= 1'b0;
+      end else if (advance) begin
+        window_open <= beat_valid;
+      end
     end
   end
 

@@ -341,5 +341,11 @@ foreach net {VDD VSS} {
     verdict [expr {$connected == 1}] "$net grid in one piece from its pins"
 }
 
+# Hold SLVT cells to a quarter of the instances
+source [file dirname [info script]]/slvt_share.tcl
+lassign [slvt_share $block] cells slvt
+set share [expr {$cells ? 100.0 * $slvt / $cells : 100.0}]
+verdict [expr {$share <= 25.0}] [format "SLVT %d of %d instances (%.1f%%), at most 25%%" $slvt $cells $share]
+
 puts "check_floorplan: $failures failures"
 if {$failures} { exit 1 }

@@ -37,8 +37,9 @@ proc clock_sinks {clock} {
     return $sinks
 }
 
-# Report the arrival of the rising edge at every register and SRAM clock pin of a clock. The late arrival is taken at
-# the slow corner and the early one at the fast corner, both with the SDC's on-chip variation derates.
+# Report the arrival of the rising edge at every register and SRAM clock pin of a clock, and return the limits that
+# it exceeds. The late arrival is taken at the slow corner and the early one at the fast corner, both with the SDC's
+# on-chip variation derates.
 proc clock_report {path {clock clk_core} {skew_limit 80} {insertion_limit 350}} {
     set groups {}
     set late {}
@@ -72,12 +73,16 @@ proc clock_report {path {clock clk_core} {skew_limit 80} {insertion_limit 350}} 
                        [lindex $late 0 0] [lindex $late end 0] $slow_skew [lindex $late 0 1] [lindex $late end 1]]
     lappend lines [format "FF: %d pins, insertion %.1f to %.1f ps, skew %.1f ps (earliest %s, latest %s)" [llength $early] \
                        [lindex $early 0 0] [lindex $early end 0] $fast_skew [lindex $early 0 1] [lindex $early end 1]]
-    lappend lines [format "%s skew %.1f ps at SS against %d ps" [expr {$slow_skew <= $skew_limit ? "pass" : "FAIL"}] $slow_skew $skew_limit]
-    lappend lines [format "%s insertion %.1f ps at SS against %d ps" [expr {[lindex $late end 0] <= $insertion_limit ? "pass" : "FAIL"}] \
-                       [lindex $late end 0] $insertion_limit]
+    set failures {}
+    foreach {name value limit} [list skew $slow_skew $skew_limit insertion [lindex $late end 0] $insertion_limit] {
+        set verdict [expr {$value <= $limit ? "pass" : "FAIL"}]
+        if {$verdict eq "FAIL"} { lappend failures $name }
+        lappend lines [format "%s %s %.1f ps at SS against %d ps" $verdict $name $value $limit]
+    }
     foreach line $lines {
         puts "clock_report: $line"
         puts $report $line
     }
     close $report
+    return $failures
 }

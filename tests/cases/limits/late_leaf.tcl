@@ -1,0 +1,32 @@
+# One leaf of the clock tree late
+
+read_db $::env(ODB)
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# Find the first clock buffer by name that drives register clock pins
+set leaf ""
+foreach inst [$block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    set output [$inst findITerm Y]
+    if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} continue
+    set registers 0
+    foreach iterm [[$output getNet] getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK" && [string match DFF* [[[$iterm getInst] getMaster] getName]]} {
+            incr registers
+        }
+    }
+    if {$registers > 0 && ($leaf eq "" || [string compare [$inst getName] [$leaf getName]] < 0)} {
+        set leaf $inst
+    }
+}
+if {$leaf eq ""} {
+    puts "late_leaf: ERROR: no buffer drives register clock pins in $::env(ODB)"
+    exit 1
+}
+
+# Swap it for the weakest delay cell, which has the same pins
+set weak [$db findMaster HB1xp67_ASAP7_75t_L]
+puts "late_leaf: [$leaf getName] from [[$leaf getMaster] getName] to [$weak getName]"
+$leaf swapMaster $weak
+write_db $::env(OUT_ODB)
