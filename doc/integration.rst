@@ -86,7 +86,7 @@ Clocks
 
 ``clk_core`` enters at the centre of the south edge and ``clk_fab`` at the centre of the north edge, both on M7, so that
 the clock trunk never drops below M6. The two clocks are asynchronous. They meet only in the queue SRAM and at
-synchronizers, and nothing in the block assumes a phase between them.
+synchronizers. Either clock may run at any frequency up to its rated one, in any ratio and phase to the other.
 
 The port budgets count from the mean clock arrival at the block's registers, not from the clock pin. The texture stream has
 650 ps of input and output delay outside the block and the AXI port 600 ps, both measured from that mean arrival. Your
@@ -114,11 +114,12 @@ reset.
      - ``tex_ready`` falls at once. Counts, map settings and the epoch are lost. After release the banks are walked
        invalid and ``tex_ready`` rises 256 to 272 ``clk_core`` cycles later.
      - A write already offered on AXI completes with its response. Queued lines are discarded, and no new write starts
-       later than 8 ``clk_fab`` cycles after the fall.
+       later than 8 ``clk_fab`` cycles after the fall while ``clk_core`` runs at a quarter of the ``clk_fab`` frequency
+       or faster.
    * - ``rst_fab_n`` alone
      - Counts and settings are kept. A bank that must evict waits until the queue leaves reset, so ``tex_ready`` can fall.
-     - ``axi_awvalid``, ``axi_wvalid`` and ``axi_bready`` fall at once. Outstanding writes are dropped, a late response is
-       not accepted, and ``axi_error`` clears.
+     - ``axi_awvalid``, ``axi_wvalid`` and ``axi_bready`` fall at once, outstanding writes are dropped, and ``axi_error``
+       clears. Your fabric's side of the port must be reset with ``rst_fab_n``.
    * - both together
      - as for ``rst_core_n`` alone
      - as for ``rst_fab_n`` alone. The queue stays in reset until both sides have left reset.
@@ -133,11 +134,11 @@ The block only writes. Every write is one beat of 8 bytes: ``axi_awlen`` 0, ``ax
 ``axi_awid`` 0, so your fabric keeps writes to one address in the order in which the block made them, as AXI requires for
 one ID. Up to 32 writes can be outstanding, and ``axi_bid`` is ignored.
 
-A response other than OKAY sets ``axi_error``, which stays high until ``rst_fab_n``. The write counts as complete and the
-block carries on. The flag does not say which write failed.
+A response other than OKAY sets ``axi_error``, which stays high until a fabric reset clears it at a ``clk_fab`` edge. The
+write counts as complete and the block carries on. The flag does not say which write failed.
 
-The writer drains at most one line per two ``clk_fab`` cycles (0.375 lines a nanosecond). With 100 ns of fabric latency,
-32 outstanding writes sustain 0.32 lines a nanosecond.
+The writer drains at most one line per two ``clk_fab`` cycles (0.375 lines a nanosecond). With 100 ns from a write's last
+handshake to its response, 32 outstanding writes sustain about 0.31 lines a nanosecond.
 
 Filter stage
 ------------
@@ -147,10 +148,10 @@ edge of ``clk_core`` where ``tex_valid`` and ``tex_ready`` are both high.
 
 The block accepts eight samples every cycle without a stall while coalescing leaves at most four distinct counter lines a
 beat, spread across banks so that no two share one, each bank takes a line other than the one in its write register at
-most every second cycle, and no update evicts a line or saturates a counter. A coalescing window is one whole beat, so a
-line named by both halves of a beat (two neighbouring quads) counts once. Repeated updates to the line that a bank holds
-merge at one a cycle. Eviction traffic is limited by the AXI drain rate above, so the figure holds for a resident working
-set of at most 2,048 lines.
+most every second cycle, and no update evicts a line or saturates a counter. The block is built with ``COALESCE_WINDOW``
+at 8, where a coalescing window is one whole beat, so a line named by both halves of a beat (two neighbouring quads)
+counts once. Repeated updates to the line that a bank holds merge at one a cycle. Eviction traffic is limited by the AXI
+drain rate above, so the figure holds for a resident working set of at most 2,048 lines.
 
 Scan
 ----

@@ -138,7 +138,8 @@ Field ``f`` of lane ``i`` sits at ``tex_f[i*W +: W]``, where ``W`` is the field'
      - out
      - 1
      - clk_fab
-     - sticky, set by a response other than OKAY, cleared only by ``rst_fab_n``
+     - sticky error flag, set at the ``clk_fab`` edge that takes a response other than OKAY, and cleared by
+       ``rst_fab_n`` (see *Reset timing*)
    * - ``scan_enable``
      - in
      - 1
@@ -170,7 +171,7 @@ Sample beats
 ------------
 
 A beat with ``tex_config`` low is a sample beat. Lanes whose ``tex_lane_valid`` bit is low are ignored. A beat with no valid
-lane is transferred and has no effect.
+lane is transferred and has no effect on the counts. At a window of 16 it takes its place in a window like any beat.
 
 For a valid lane, let ``s`` be the region size of its map in log2 texels (4 to 7). The lane contributes to two regions:
 
@@ -355,10 +356,11 @@ Where requests meet
      - Banks with an eviction to make wait, and so does a window that names a line in one of them: the pipeline then
        stalls and ``tex_ready`` falls. A window that names only other banks goes on. No line is lost or written twice.
    * - An AXI error response
-     - ``axi_error`` rises and stays high until ``rst_fab_n``. The write counts as complete, and the block goes on.
+     - ``axi_error`` rises and stays high until a fabric reset clears it. The write counts as complete, and the block
+       goes on.
    * - Saturation of a line that saturated before
-     - The counter stays at 4095 and no further copy is written until some counter of the line rises to 4095 again after a
-       decay or a replacement.
+     - The counter stays at 4095. A further copy is written only when a counter of the line reaches 4095 from below:
+       another counter, or one that rose again after a decay or a replacement.
 
 Resets
 ------
@@ -383,12 +385,12 @@ through a synchronizer, so the running domain sees it at a clock edge. Both cloc
      - Counts and configuration are kept. Banks that need to evict wait until the queue leaves reset, so ``tex_ready`` may
        fall.
      - Lines not yet written are discarded.
-     - ``axi_awvalid``, ``axi_wvalid`` and ``axi_bready`` fall at once. Outstanding writes are dropped, and a response that
-       arrives for one is not accepted. ``axi_error`` clears.
+     - ``axi_awvalid``, ``axi_wvalid`` and ``axi_bready`` fall at once, and ``axi_error`` clears. ``rst_fab_n`` is the
+       AXI port's reset (ARESETn). Reset the fabric's side of the port with it, so that no response to a write offered
+       before the reset arrives after its release.
 
 A line counts as discarded only if its write had not been offered on AXI. A line that the writer had loaded completely but
-not yet offered may be written after the queue leaves reset, or discarded. Each line is either written in full (address and
-data together) or not at all.
+not yet offered is discarded. Each line is either written in full (address and data together) or not at all.
 
 .. list-table:: Reset timing
    :header-rows: 1
@@ -400,25 +402,34 @@ data together) or not at all.
    * - ``tex_ready`` after ``rst_core_n`` rises
      - high again 256 to 272 ``clk_core`` cycles later (release, bank walk, pipeline refill)
    * - new AXI writes after ``rst_core_n`` falls
-     - none starts later than 8 ``clk_fab`` cycles after the fall
+     - none starts later than 8 ``clk_fab`` cycles after the fall, or than one ``clk_core`` cycle plus 4 ``clk_fab``
+       cycles if that is longer. A write starts in the first ``clk_fab`` cycle in which its ``axi_awvalid`` or
+       ``axi_wvalid`` is high.
    * - ``axi_awvalid``, ``axi_wvalid``, ``axi_bready`` after ``rst_fab_n`` falls
      - low at once, without a clock edge
+   * - ``axi_error`` after ``rst_fab_n`` falls
+     - cleared at the first ``clk_fab`` edge after the fall. Note that it stays high while ``clk_fab`` is stopped.
 
 Throughput
 ----------
 
 The block accepts eight samples a cycle without a stall while coalescing leaves at most four distinct counter lines a beat,
 no two of them in one bank, each bank receives a line other than the one in its write register at most once in two cycles,
-and no update evicts a line or makes a saturation copy. A window is a whole beat, so a line named by lanes 0 to 3 and by
-lanes 4 to 7, as two neighbouring quads usually are, counts once. A line named at the fine level by some lanes and at the
-coarse level by others also counts once, because the crossbar merges the two updates.
+and no update evicts a line or makes a saturation copy. With ``COALESCE_WINDOW`` at 8, as built, a window is a whole beat,
+so a line named by lanes 0 to 3 and by lanes 4 to 7, as two neighbouring quads usually are, counts once. A line named at
+the fine level by some lanes and at the coarse level by others also counts once, because the crossbar merges the two
+updates. At a window of 4 a line named by both halves of a beat reaches its bank twice, and counts as two lines in that
+bank. At a window of 16 the condition on new lines applies to what each bank receives, in the order given under *Order*.
+A window of two beats can then give a bank the second beat's new line before the first beat's resident line, which is
+then new again.
 
 Each bank completes one read-modify-write of a new word every two cycles and merges repeated updates to its current word at
 one a cycle. An update that evicts a line or makes a saturation copy holds its bank for two or three cycles more, and
-``tex_ready`` can then fall for as long. Evictions drain at one line per two ``clk_fab`` cycles (0.375 lines a nanosecond),
-with up to 32 writes outstanding, so a working set that keeps evicting is limited to that rate. The no-stall figure holds
-for a resident working set whose counters stay below 4095. A window waits only for the banks that it names: a bank that
-waits to evict, because the queue is full or in reset, stalls no window that names only other banks.
+``tex_ready`` can then fall for as long. Evictions drain at one line per two ``clk_fab`` cycles (0.375 lines a nanosecond)
+at most. With 100 ns from a write's last handshake to its response, 32 outstanding writes sustain about 0.31 lines a
+nanosecond, and a working set that keeps evicting is limited to that rate. The no-stall figure holds for a resident
+working set whose counters stay below 4095. A window waits only for the banks that it names: a bank that waits to evict,
+because the queue is full or in reset, stalls no window that names only other banks.
 
 Scan
 ----

@@ -147,8 +147,10 @@ ever sees complete lines.
 
 The AXI writer reads both entries of a line into its own registers before it raises ``axi_awvalid`` and ``axi_wvalid``, and
 keeps up to 32 single-beat writes outstanding. Every write uses AWID 0, so the fabric keeps writes to one address in order.
-The writer drains one line per two ``clk_fab`` cycles, 0.375 lines a nanosecond. With 100 ns of fabric latency, 32 outstanding
-writes sustain 0.32 lines a nanosecond, close to that rate.
+The writer drains one line per two ``clk_fab`` cycles, 0.375 lines a nanosecond. A response frees a place among the 32, and
+the next write takes it two ``clk_fab`` cycles later, one cycle to issue the write and one for its handshake when
+``axi_awready`` and ``axi_wready`` are high. With 100 ns from a write's last handshake to its response, each place
+therefore carries one line every 102.7 ns, and 32 outstanding writes sustain about 0.31 lines a nanosecond.
 
 A flush is complete only when memory holds its lines. After the flush walk has emptied every eviction register, the core side
 waits until its write pointer equals the synchronized read pointer, which means the writer has taken every line. It then sends
@@ -169,7 +171,8 @@ edges. An asynchronous assertion would reach the writer's flops at different tim
 ``axi_wvalid``. The queue is cleared by a handshake:
 
 1. The resetting domain's request crosses to the other domain, which puts its side of the queue into reset at a clock edge.
-   The writer finishes a write already offered on AXI and drops a line it had only partly loaded.
+   The writer finishes a write already offered on AXI and drops a line that it had loaded, partly or completely, but not
+   yet offered.
 2. Each side's "queue in reset" state crosses back as an acknowledge.
 3. A pointer is cleared only when the acknowledge from the other side has arrived, and neither side moves its pointer again
    until both sides have left reset. The pointers therefore never differ while either side is running.
@@ -480,7 +483,7 @@ The first count was made with Yosys on the whole RTL, mapped by ABC to the kit's
 At 16 the flops exceed the scan budget of 12,000 on ``clk_core``, so 16 is out. The block is built with
 ``COALESCE_WINDOW`` at 8, so that each level sorts and merges a whole beat in one network of eight. The filter stage sends
 two neighbouring 2x2 quads a beat, so in most beats all eight lanes name one line at each level. At 4 the two halves of a
-beat were coalesced apart, such a line reached its bank twice, and the beat took two cycles, so such beats gave four
+beat are coalesced apart, such a line reaches its bank twice, and the beat takes two cycles, so such beats give four
 samples a cycle. Window 8 costs two more pipeline stages in each sort unit and keeps the flops within the scan
 budget.
 
