@@ -76,7 +76,7 @@ $(if $(wildcard $(RESULTS)/5_route.odb),,$(shell rm -f $(STAMPS)/route.done))
 $(if $(and $(wildcard $(RESULTS)/5_route.odb),$(wildcard $(RESULTS)/5_route_pre_eco.odb)),,$(shell rm -f $(STAMPS)/eco.done))
 $(if $(wildcard $(RESULTS)/6_final.gds),,$(shell rm -f $(STAMPS)/final.done))
 
-.PHONY: clock-check clock-selftest check-place-selftest picture-routed test placed-checks function bench-selftest size-count xcheck scan-check scan-selftest picture synth floorplan place grt check-place early conformance conformance-selftest handoff signoff clean FORCE
+.PHONY: window16 clock-check clock-selftest check-place-selftest picture-routed test placed-checks function bench-selftest size-count xcheck scan-check scan-selftest picture synth floorplan place grt check-place early conformance conformance-selftest handoff signoff clean FORCE
 FORCE:
 
 synth: $(STAMPS)/synth.done
@@ -228,7 +228,7 @@ $(STAMPS)/final.done: $(STAMPS)/final.inputs
 FUNCTION_JOBS ?= 4
 
 test:
-	$(MAKE) -j 3 function xcheck placed-checks
+	$(MAKE) -j 4 function xcheck window16 placed-checks
 
 placed-checks: check-place check-place-selftest scan-check early
 
@@ -239,6 +239,10 @@ function:
 # Show that the no-stall watch fails at a window of 4 and on a plan outside the condition
 bench-selftest:
 	bash tests/cases/no_stall/no_stall_selftest.sh
+
+# Window-16 stream after two evictions, and a copy with the window flag set by every step, which must fail
+window16:
+	BUILD_DIR=$(BUILD) NUM_CORES=4 bash tests/cases/window16/window16.sh
 
 # Area-mapped cell count of the RTL, for comparison with the flow's synthesis
 size-count:

@@ -100,6 +100,20 @@ copy of the RTL with ``COALESCE_WINDOW`` at 4 fails ``workload`` when a beat is 
 because the halves of a beat reach their bank as two updates. A copy of the bench with 800 beats in the review's mip-3
 case fails because a counter saturates and the model finds only 409 of them under the condition.
 
+Window of 16
+------------
+
+``make window16`` (``tests/cases/window16/window16.sh``, about 3 minutes) builds a copy of the RTL and the bench with
+``COALESCE_WINDOW`` at 16 and runs ``stream16``, which the window-8 runs leave out. With AXI always ready it makes lines
+resident and then holds ``tex_valid`` high through two evictions. One stream names one line of bank 0 in every even beat,
+with two evictions in two windows. The other names four lines a beat, in banks 0 to 3 and 4 to 7 in turn, with evictions
+in two consecutive beats. The last 300 and the last 600 beats must each be taken one a cycle, after the stall that the
+evictions cause. The script also builds a copy whose stream input sets its window flag after every step with a beat, as
+the RTL did before ``742e776``. That copy inserts a bubble after every window once the evictions have stalled the stream,
+so it must fail, and it takes 450 and 900 cycles. Both copies agree with the model at every flush. No line appears twice
+in a window, so the test shows that no sample is lost or counted twice, not that beats are paired as the model pairs
+them.
+
 Mutants and coverage
 --------------------
 
@@ -155,8 +169,9 @@ Known weaknesses
 - Losing the queue-open term of ``eviction_ready`` drops a line only in the cycle in which a fabric reset arrives, where the
   bench can't tell whether the line was still in its bank.
 - Clearing the write pointer at a core reset is hidden by the drop of a partly loaded line; no seed caught it.
-- Windows of 4 and 16 are not run by the bench, since it may not override the design's parameter. Only the self-test
-  builds a copy at 4. At 16 the watch would count a window's updates in the cycle of its second beat.
+- The bench runs window 8 only, since it may not override the design's parameter. The no-stall self-test builds a copy
+  at 4, and ``make window16`` a copy at 16 that runs one test. At 16 the watch counts a window's updates in the cycle of
+  its second beat, so it does not judge the eight-bank stream of that test.
 - The watch opens only after 32 quiet cycles and takes every write register as unknown, so it does not judge the cycles
   right after a stall or a configuration packet, or traffic that is never idle. It opens only in ``workload``,
   ``workload_split`` and ``review``, and every other run ends with no section.

@@ -1935,6 +1935,141 @@ module sfb_counter_tb;
     final_check();
   endtask
 
+  // Window of 16 after evictions
+
+  // Lane on the line of map 0 with bank b, index j and tag variant t, at region size 16
+  // Bits {mip[0], ly[0], lx[0]} select the bank, {ly[4:1], lx[4:1]} the index, and lx[5] is a tag bit.
+  function automatic lane_t stream16_lane(int b, int j, int t, int quadrant);
+    int lx;
+    int ly;
+    lx = 2 * (j % 16) + b % 2 + 32 * t;
+    ly = 2 * (j / 16) + (b / 2) % 2;
+    return stimulus.lane_at(0, b / 4, 0, lx, ly, quadrant, 0, 1);
+  endfunction
+
+  // Make a line of tag variant 0 resident at every index of the given banks, one beat a line, and let the stream go
+  // quiet
+  task automatic stream16_fill(int first_bank, int banks);
+    int high;
+    int waited;
+    for (int j = 0; j < WORDS; j++) begin
+      for (int b = first_bank; b < first_bank + banks; b++) begin
+        beat_t beat;
+        beat = stimulus.with_lane(stimulus.empty_beat(), (j + b) % 8, stream16_lane(b, j, 0, j % 4));
+        send(beat);
+      end
+    end
+
+    // wait for 300 cycles of tex_ready
+    high = 0;
+    waited = 0;
+    while (high < 300) begin
+      @(posedge clk_core);
+      high = tex_ready ? high + 1 : 0;
+      waited++;
+      if (waited > 20000)
+        abort("tex_ready did not stay high for 300 cycles after the fill");
+    end
+  endtask
+
+  // Offer a plan with tex_valid held high, check that its last beats are taken one a cycle, and report each part
+  // The second part holds the evictions and the third is measured.
+  task automatic stream16_measure(string name, beat_t plan[$], int parts[$]);
+    int done[$];
+    int start;
+    int evictions;
+    int last;
+    int cycles;
+    evictions = model.evictions;
+    start = send_cycles;
+    foreach (plan[k]) begin
+      send(plan[k]);
+      done.push_back(send_cycles - start);
+    end
+    evictions = model.evictions - evictions;
+
+    // cycles of each part
+    for (int p = 0; p < parts.size(); p++) begin
+      int first;
+      int next;
+      first = parts[p];
+      next = (p + 1 < parts.size()) ? parts[p + 1] : plan.size();
+      cycles = done[next - 1] - ((first == 0) ? 0 : done[first - 1]);
+      note($sformatf("%s: beats %0d to %0d took %0d cycles, %0d from the first transfer to the last", name, first,
+                     next - 1, cycles, done[next - 1] - done[first] + 1));
+
+      // The evictions must stall the stream, or the last part does not follow a stall
+      if (p == 1 && cycles == next - first)
+        fail($sformatf("%s: beats %0d to %0d were not stalled by the evictions", name, first, next - 1));
+    end
+
+    last = plan.size() - parts[parts.size() - 1];
+    $display("RESULT %s %0d beats %0d cycles %0d evictions", name, last, cycles, evictions);
+    if (evictions != 2)
+      fail($sformatf("%s: the plan made %0d evictions where 2 were planned", name, evictions));
+    if (cycles != last)
+      fail($sformatf("%s: the last %0d beats took %0d cycles, expected one a cycle", name, last, cycles));
+  endtask
+
+  // After a stall the stream input must pair beats into windows again without a bubble. Two streams are held at one
+  // beat a cycle through two evictions each, and the beats after them must be taken one a cycle again.
+  task automatic run_stream16();
+    beat_t plan[$];
+    int tag[BANKS][WORDS];
+    if (COALESCE_WINDOW != 16)
+      abort($sformatf("stream16 needs the bench and the design built with COALESCE_WINDOW at 16, not %0d",
+                      COALESCE_WINDOW));
+    set_fabric(100, 100, 1, 4);
+
+    // One lane on bank 0 in every even beat, the next index each time. Beat 200 names another tag in the slot of
+    // beat 202, which evicts the resident line there, and beat 202 evicts it in turn.
+    note("one bank: make the 256 lines of bank 0 resident");
+    stream16_fill(0, 1);
+    note("one bank: 600 beats back to back, evictions at beats 200 and 202");
+    plan.delete();
+    for (int t = 0; t < 600; t++) begin
+      beat_t beat;
+      int k;
+      k = t / 2;
+      beat = stimulus.empty_beat();
+      if (t == 200)
+        beat = stimulus.with_lane(beat, k % 8, stream16_lane(0, 101, 1, k % 4));
+      else if (t % 2 == 0)
+        beat = stimulus.with_lane(beat, k % 8, stream16_lane(0, k % WORDS, 0, k % 4));
+      plan.push_back(beat);
+    end
+    stream16_measure("one_bank", plan, '{0, 200, 300});
+    flush();
+    wait_flush();
+
+    // Four lines a beat, banks 0 to 3 in even beats and banks 4 to 7 in odd beats, each on the index of its window.
+    // Beats 400 and 401 name another tag in the slots of banks 0 and 4, and later windows name the new lines there, so
+    // that no other beat evicts.
+    note("eight banks: make the 2048 lines resident");
+    stream16_fill(0, BANKS);
+    note("eight banks: 1200 beats back to back, evictions at beats 400 and 401");
+    foreach (tag[b, j])
+      tag[b][j] = 0;
+    plan.delete();
+    for (int t = 0; t < 1200; t++) begin
+      beat_t beat;
+      int j;
+      j = (t / 2) % WORDS;
+      beat = stimulus.empty_beat();
+      for (int i = 0; i < 4; i++) begin
+        int b;
+        b = 4 * (t % 2) + i;
+        if ((t == 400 && b == 0) || (t == 401 && b == 4))
+          tag[b][j] = 1;
+        beat = stimulus.with_lane(beat, 2 * i, stream16_lane(b, j, tag[b][j], 0));
+        beat = stimulus.with_lane(beat, 2 * i + 1, stream16_lane(b, j, tag[b][j], 3));
+      end
+      plan.push_back(beat);
+    end
+    stream16_measure("eight_banks", plan, '{0, 400, 600});
+    final_check();
+  endtask
+
   // Main sequence
 
   initial begin
@@ -1972,6 +2107,7 @@ module sfb_counter_tb;
       "reset_core": run_reset_core();
       "reset_fab": run_reset_fab();
       "review": run_review();
+      "stream16": run_stream16();
       default: fail($sformatf("unknown test %s", test));
     endcase
     -> stop_run;
