@@ -108,9 +108,9 @@ Window of 16
 resident and then holds ``tex_valid`` high through two evictions. One stream names one line of bank 0 in every even beat,
 with two evictions in two windows. The other names four lines a beat, in banks 0 to 3 and 4 to 7 in turn, with evictions
 in two consecutive beats. The last 300 and the last 600 beats must each be taken one a cycle, after the stall that the
-evictions cause. The script also builds a copy whose stream input sets its window flag after every step with a beat, as
-the RTL did before ``742e776``. That copy inserts a bubble after every window once the evictions have stalled the stream,
-so it must fail, and it takes 450 and 900 cycles. Both copies agree with the model at every flush. No line appears twice
+evictions cause. The script also builds a copy whose stream input sets its window flag after every step with a beat.
+That copy inserts a bubble after every window once the evictions have stalled the stream, so it must fail, and it takes
+450 and 900 cycles. Both copies agree with the model at every flush. No line appears twice
 in a window, so the test shows that no sample is lost or counted twice, not that beats are paired as the model pairs
 them.
 
