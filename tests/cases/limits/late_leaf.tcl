@@ -4,10 +4,31 @@ read_db $::env(ODB)
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-# Find the first clock buffer by name that drives register clock pins
+# Trace a clock net up through buffers, inverters and clock gates to the port that feeds it
+proc clock_port {net} {
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return ""
+        }
+        set inst [$driver getInst]
+        set input [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
+        if {$input eq "NULL"} {
+            return ""
+        }
+        set net [$input getNet]
+    }
+    return ""
+}
+
+# Find the first clk_core buffer by name that drives register clock pins
 set leaf ""
 foreach inst [$block getInsts] {
     if {![string match BUF* [[$inst getMaster] getName]]} continue
+    if {[clock_port [[$inst findITerm A] getNet]] ne "clk_core"} continue
     set output [$inst findITerm Y]
     if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} continue
     set registers 0
@@ -21,7 +42,7 @@ foreach inst [$block getInsts] {
     }
 }
 if {$leaf eq ""} {
-    puts "late_leaf: ERROR: no buffer drives register clock pins in $::env(ODB)"
+    puts "late_leaf: ERROR: no clk_core buffer drives register clock pins in $::env(ODB)"
     exit 1
 }
 
