@@ -194,6 +194,19 @@ repair cells had their supply pins on no net (``runs/place-3.rst``). Its check o
 failed on a copy of run signoff-3's placed database whose die was widened to 248.400 x 155.250 um, the same 1.6:1
 aspect, which the aspect check passed.
 
+``make check-place`` also fails when SLVT cells make up more than 25% of the instances, and ``make clock-check``
+(``scripts/clock_check.tcl``) fails on the routed database when the ``clk_core`` skew at SS exceeds 80 ps, the latest
+insertion delay at SS exceeds 350 ps or the SLVT share exceeds 25%. The clock check times the routed database with its
+SPEF at both corners, as the final report does. ``make check-place-selftest`` swaps LVT cells for their SLVT twins in a
+copy of the placed database until 30% are SLVT, and ``make clock-selftest`` plants three faults in copies of the routed
+database: the first ``clk_core`` leaf buffer by name swapped for the weakest delay cell (``HB1xp67``), every buffer that
+the ``clk_core`` port drives swapped for it, and 30% SLVT cells. Each copy must fail its limit. On run release-5's placed
+database the SLVT copy failed (29,005 of 96,680 instances, 30.0%). The clock check and its three copies were run on run
+release-5's clock-tree database with placement parasitics in place of the SPEF, where every copy failed its limit (the
+late leaf gave 158.7 ps of skew, the slow root 595.6 ps of insertion and the SLVT copy 30.0%). That database fails the
+clock limits unchanged as well (114.8 ps and 399.7 ps), because the placement estimate takes the platform's clock wire
+resistance. ``make clock-selftest`` has not yet been run on a routed database.
+
 ``make xcheck`` (``scripts/xcheck.sh`` with ``tests/xcheck_tb.sv``) simulates the RTL in Icarus with four-state values:
 both resets low for 16 cycles and released up to 11 ns apart in either order, SRAM contents unknown, inputs idle or random,
 and a small AXI slave. For 2,000 cycles after release it checks that ``tex_ready``, ``axi_awvalid``, ``axi_wvalid``,

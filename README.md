@@ -34,8 +34,8 @@ and `shift`, unless the row names another source.
 | DRC | no class beyond a stock block's | 0 | signoff `drc` |
 | LVS, equivalence, RTL match | pass | pass | signoff `lvs`, `equiv`, `rtl` |
 | Gate-level simulation | every run passes | 24 of 24 | signoff `gatesim` |
-| clk_core skew and insertion at SS | at most 80 ps and 350 ps | 59.4 ps, 255.5 to 315.0 ps | own clock report |
-| SLVT share | at most 25% of instances | 3.9% (4,208 of 107,161) | flow report |
+| clk_core skew and insertion at SS | at most 80 ps and 350 ps | 59.4 ps, 255.5 to 315.0 ps | own clock report (`make clock-check` fails over either limit since `742e776`, not yet run on a routed build) |
+| SLVT share | at most 25% of instances | 3.9% (4,208 of 107,161) | flow report (`make clock-check` and `make check-place` fail over 25% since `742e776`) |
 | Cells | about 100,000 planned (window 8), at most 150,000 | 99,352 after flow synthesis, 107,161 instances with fill and taps | signoff `size`, flow |
 | Outline | frozen at RTL freeze: 246.240 x 153.900 um | 246.240 x 153.900 um, 50.44% starting utilization | `make check-place` |
 | Power, workload run | recorded | 66.1 mW at TT | signoff `power` |
@@ -79,7 +79,15 @@ longer depend on the checkout's path; the conformance summary names its database
 handoff` declares the clock pins `USE CLOCK` in the LEF abstract, which `make handoff-check` checks (the release 1.1
 views have `USE SIGNAL` there); global routing is a stage of its own (`make grt`); the ECO stage's checksum of the
 routed database holds its content only (with the path, a copy of a build folder took an older build's database,
-`runs/conformance-6.rst`).
+`runs/conformance-6.rst`); at `COALESCE_WINDOW` 16 the stream input's window flag follows the open window, so a stall no
+longer leaves a bubble after every window (`make window16`; `742e776`); `make clock-check` and `make check-place` fail
+over the clock and SLVT limits, with self-tests; the interface and integration notes state the fabric reset as the AXI
+port's reset and the rules that were left open.
+
+The window-8 netlist is unchanged by the window-16 mend: flow synthesis of `742e776` on this machine gave the netlist
+of `1f318ff` line for line but for one source-location attribute of the stream input, and signoff `size` counted 99,352 cells in that netlist of `1f318ff`, as in release-4.
+`make signoff SIGNOFF_FLAGS=--record` from a clean checkout of `742e776` with an empty build folder (run `release-5`,
+`runs/release-5.rst`) was started and has not ended: the figures above are still release-4's.
 
 CI ran the test command in 1,350 s at the landing of `1f318ff`, against the closure issue's goal of about 20 minutes;
 two earlier landings took 2,249 and 2,715 s. On the development machine `.ci/run` from a clean clone took 1,280 s
@@ -111,10 +119,12 @@ SIGNOFF PASS is signed off), OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME`
 
 | Command | What it does |
 |---|---|
-| `make test` | The test command, run by CI: lock, design, bench, coverage and mutants through `signoff`, and the four-state check, beside the flow through placement, the floorplan check, the scan check and the early sign-off |
+| `make test` | The test command, run by CI: lock, design, bench, coverage and mutants through `signoff`, the four-state check and the window-16 stream test, beside the flow through placement, the floorplan check and its SLVT self-test, the scan check and the early sign-off |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make final` | Flow stages; each is redone only when the content of its inputs changes |
 | `make signoff` | Everything from a clean checkout to GDS, every own check and the whole `signoff run` (`SIGNOFF_FLAGS=--record` to record) |
-| `make check-place` | Holds the placed design to the floorplan and scan targets |
+| `make check-place`, `make check-place-selftest` | Holds the placed design to the floorplan and scan targets and the SLVT share; a copy with 30% SLVT cells must fail |
+| `make clock-check`, `make clock-selftest` | Holds the routed design to the clk_core skew and insertion limits at SS and the SLVT share; a late leaf buffer, a slow clock root and 30% SLVT cells, each planted in a copy, must fail |
+| `make window16` | Builds a copy at `COALESCE_WINDOW` 16: a stream with two evictions must take its last beats one a cycle, and a copy with the earlier window flag must fail |
 | `make xcheck` | Four-state simulation in Icarus: no control output unknown after reset |
 | `make scan-check`, `make scan-selftest` | Shifts through every chain and compares each flop with the chain definition; a cut chain and two swapped flops must fail |
 | `make bench-selftest` | The no-stall watch must fail at a window of 4 and on a plan outside the condition |
