@@ -89,9 +89,11 @@ of `1f318ff` line for line but for one source-location attribute of the stream i
 `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of `742e776` with an empty build folder (run `release-5`,
 `runs/release-5.rst`) was started and has not ended: the figures above are still release-4's.
 
-CI ran the test command in 1,350 s at the landing of `1f318ff`, against the closure issue's goal of about 20 minutes;
-two earlier landings took 2,249 and 2,715 s. On the development machine `.ci/run` from a clean clone took 1,280 s
-(`589062c`) and 1,487 s (`c914b01`), most of it the flow through placement (`runs/ci-1.rst`); what would cut more changes
+CI ran the test command in 1,284 s at the landing of `b3c1b3c` and 1,350 s at that of `1f318ff`, against the closure
+issue's goal of about 20 minutes; two earlier landings took 2,249 and 2,715 s. On the development machine `.ci/run` from a clean clone took 1,280 s
+(`589062c`) and 1,487 s (`c914b01`), most of it the flow through placement (`runs/ci-1.rst`), and 2,833 s for
+`53646eb` with the window-16 test and the placed SLVT self-test, on a machine that took about twice release-4's stage
+times and ran run release-5's flow on 8 threads beside it; what would cut more changes
 the release's netlist and placement, and no check was dropped.
 
 Closed before release 1.0, without the ECO: setup at SS in `func` (+4.6 ps in release 1.0, +8.8 ps in release 1.1;
