@@ -226,3 +226,12 @@ named in the first column.
      - 0
      - 0 after detailed routing
      - 107,161 instances, 51.9%
+   * - ``release-5`` (:doc:`release-5`)
+     - ``742e776``, ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout with an empty build folder
+     - detailed routing, first pass (40,149 violations, as release-4); stopped with the session, no sign-off verdict
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 107,161 instances after global routing

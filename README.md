@@ -87,7 +87,10 @@ port's reset and the rules that were left open.
 The window-8 netlist is unchanged by the window-16 mend: flow synthesis of `742e776` on this machine gave the netlist
 of `1f318ff` line for line but for one source-location attribute of the stream input, and signoff `size` counted 99,352 cells in that netlist of `1f318ff`, as in release-4.
 `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of `742e776` with an empty build folder (run `release-5`,
-`runs/release-5.rst`) was started and has not ended: the figures above are still release-4's.
+`runs/release-5.rst`) repeated release-4's figures as far as it went (4,208 SLVT of 107,161 instances after global
+routing, 127 violations after the trunk step, 40,149 after the detailed route's first pass), but the session ended in
+its detailed route, on a machine that took about twice release-4's stage times. It has no sign-off verdict, and the
+new clock check has not run on a routed build: the figures above are still release-4's.
 
 CI ran the test command in 1,284 s at the landing of `b3c1b3c` and 1,350 s at that of `1f318ff`, against the closure
 issue's goal of about 20 minutes; two earlier landings took 2,249 and 2,715 s. On the development machine `.ci/run` from a clean clone took 1,280 s
