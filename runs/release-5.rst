@@ -1,5 +1,5 @@
 release-5: make signoff from a clean checkout of 742e776 with an empty build folder (not finished)
-=================================================================================================
+==================================================================================================
 
 The run that the window-16 mend and the new clock and SLVT checks need: ``742e776`` changes the stream input's window
 flag, makes ``scripts/clock_report.tcl`` return the limits it exceeds, and adds ``make clock-check``, ``make
