@@ -6,13 +6,15 @@ set db [ord::get_db]
 source $::env(SCRIPTS)/slvt_share.tcl
 lassign [slvt_share $block] cells slvt
 
-# Swap LVT cells for their SLVT twins, in name order, until 30% of the instances are SLVT
+# Swap counted LVT cells for their SLVT twins, in name order, until 30% of the counted instances are SLVT
 set swapped 0
 set named [lmap inst [$block getInsts] {list [$inst getName] $inst}]
 foreach entry [lsort -index 0 $named] {
     if {100.0 * $slvt / $cells > 30.0} break
     set inst [lindex $entry 1]
-    set name [[$inst getMaster] getName]
+    set master [$inst getMaster]
+    if {![slvt_counted $master]} continue
+    set name [$master getName]
     if {![string match *_ASAP7_75t_L $name]} continue
     set twin [$db findMaster [string range $name 0 end-1]SL]
     if {$twin eq "NULL"} continue
