@@ -196,16 +196,19 @@ aspect, which the aspect check passed.
 
 ``make check-place`` also fails when SLVT cells make up more than 25% of the instances, and ``make clock-check``
 (``scripts/clock_check.tcl``) fails on the routed database when the ``clk_core`` skew at SS exceeds 80 ps, the latest
-insertion delay at SS exceeds 350 ps or the SLVT share exceeds 25%. The clock check times the routed database with its
-SPEF at both corners, as the final report does. ``make check-place-selftest`` swaps LVT cells for their SLVT twins in a
-copy of the placed database until 30% are SLVT, and ``make clock-selftest`` plants three faults in copies of the routed
-database: the first ``clk_core`` leaf buffer by name swapped for the weakest delay cell (``HB1xp67``), every buffer that
-the ``clk_core`` port drives swapped for it, and 30% SLVT cells. Each copy must fail its limit. On run release-5's placed
-database the SLVT copy failed (29,005 of 96,680 instances, 30.0%). The clock check and its three copies were run on run
-release-5's clock-tree database with placement parasitics in place of the SPEF, where every copy failed its limit (the
-late leaf gave 158.7 ps of skew, the slow root 595.6 ps of insertion and the SLVT copy 30.0%). That database fails the
-clock limits unchanged as well (114.8 ps and 399.7 ps), because the placement estimate takes the platform's clock wire
-resistance. ``make clock-selftest`` has not yet been run on a routed database.
+insertion delay at SS exceeds 350 ps or the SLVT share exceeds 25%. Both count every standard cell but filler and
+spacer cells (``scripts/slvt_share.tcl``), as the flow's stage report does, and leave macros out. The clock check
+times the routed database with its SPEF at both corners, as the final report does. ``make check-place-selftest`` swaps
+LVT cells for their SLVT twins in a copy of the placed database until 30% are SLVT, and ``make clock-selftest`` plants
+three faults in copies of the routed database: a ``clk_core`` leaf buffer, traced up to the port, swapped for the
+weakest delay cell (``HB1xp67``), every buffer that the ``clk_core`` port drives swapped for it, and 30% SLVT cells.
+Each copy must fail its limit. On run release-6's databases the placed SLVT copy failed (29,005 of 96,680 instances,
+30.0%), the unchanged routed database passed the clock check (59.4 ps of skew, 255.5 to 315.0 ps of insertion), and
+the late leaf failed with 134.2 ps of skew and the slow root with 536.9 ps of insertion. In that run the count still
+took in the fill that the flow adds after routing (260,007 instances, of which 9,782 SLVT), so its SLVT copy reached
+30% with fill cells swapped; with fill left out (``1cacc91``), the unchanged database
+counted 4,208 SLVT of 107,161 instances (3.9%) and the SLVT copy failed at 32,149 of 107,161 (30.0%), a copy that
+the earlier count would have put at 14.5% and passed.
 
 ``make xcheck`` (``scripts/xcheck.sh`` with ``tests/xcheck_tb.sv``) simulates the RTL in Icarus with four-state values:
 both resets low for 16 cycles and released up to 11 ns apart in either order, SRAM contents unknown, inputs idle or random,

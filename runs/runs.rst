@@ -235,3 +235,12 @@ named in the first column.
      - 0
      - 
      - 107,161 instances after global routing
+   * - ``release-6`` (:doc:`release-6`)
+     - ``9605867``, ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout with an empty build folder
+     - GDS, whole sign-off run in func and shift (SIGNOFF PASS, recorded, no figure changed); clock check pass; conformance FAIL, release-4's figures
+     - +8.8 / +396.3 (clk_fab from the flow's final report)
+     - 0
+     - +6.7 / +7.1 (clk_fab from the flow's final report)
+     - 0
+     - 0 beyond stock classes
+     - 107,161 instances, 51.9%

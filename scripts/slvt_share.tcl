@@ -1,6 +1,6 @@
 # SLVT share
 
-# Whether an instance of this master counts in the share: every standard cell but fill (filler and decap cells, which
+# Whether an instance of this master counts in the share: every standard cell but fill (filler and spacer cells, which
 # the flow adds after routing and which hold no logic), as the flow's stage report counts them; macros are left out
 proc slvt_counted {master} {
     if {[$master isBlock]} { return 0 }

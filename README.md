@@ -11,7 +11,7 @@ evicted, saturated or flushed leave as single-beat AXI4 writes on the fabric clo
 Key to the picture: eight bank SRAMs along the north edge and the queue SRAM below them (dark grey), stream input
 (purple), weighting stage (orange), fine and coarse sort units (blue and light blue), crossbar (red), banks (green),
 writeback queue (yellow), configuration (pink), and fill, clock tree and other cells (light grey). Pairs of bank SRAMs abut, so the row shows six blocks. Drawn by `make picture-routed`
-from the routed database of the release run `release-4` (the same picture as release-3's, since placement did not change).
+from the routed database of run `release-6` (byte for byte the picture that release-3's and release-4's databases drew, since placement did not change).
 
 The documents are in `doc/`: the specification (`specification.rst`), everything seen at the ports (`interface.rst`),
 the review table (`design_review.rst`), verification (`verification.rst`) and integration notes (`integration.rst`).
@@ -19,9 +19,9 @@ Runs that decided something are recorded in `runs/`, with their table in `runs/r
 
 ## Targets and results
 
-Every figure below comes from the release run `release-4` (`make signoff SIGNOFF_FLAGS=--record` from a clean
-checkout of commit `1f318ff` with an empty build folder, `runs/release-4.rst`) and its whole `signoff run` in `func`
-and `shift`, unless the row names another source.
+Every figure below comes from run `release-6` (`make signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit
+`9605867` with an empty build folder, `runs/release-6.rst`), its whole `signoff run` in `func` and `shift` and its own
+checks, unless the row names another source. That run built release 1.1's netlist and layout again (see Status).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -34,15 +34,15 @@ and `shift`, unless the row names another source.
 | DRC | no class beyond a stock block's | 0 | signoff `drc` |
 | LVS, equivalence, RTL match | pass | pass | signoff `lvs`, `equiv`, `rtl` |
 | Gate-level simulation | every run passes | 24 of 24 | signoff `gatesim` |
-| clk_core skew and insertion at SS | at most 80 ps and 350 ps | 59.4 ps, 255.5 to 315.0 ps | own clock report (`make clock-check` fails over either limit since `742e776`, not yet run on a routed build) |
-| SLVT share | at most 25% of instances | 3.9% (4,208 of 107,161) | flow report (`make clock-check` and `make check-place` fail over 25% since `742e776`) |
-| Cells | about 100,000 planned (window 8), at most 150,000 | 99,352 after flow synthesis, 107,161 instances with fill and taps | signoff `size`, flow |
+| clk_core skew and insertion at SS | at most 80 ps and 350 ps | 59.4 ps, 255.5 to 315.0 ps | `make clock-check` (fails over either limit) |
+| SLVT share | at most 25% of instances | 3.9% (4,208 of 107,161) | `make clock-check` on the routed design, `make check-place` (107 of 96,680 placed, 0.1%); both fail over 25% |
+| Cells | about 100,000 planned (window 8), at most 150,000 | 99,352 after flow synthesis, 107,161 instances with taps and repair buffers, fill cells left out | signoff `size`, flow |
 | Outline | frozen at RTL freeze: 246.240 x 153.900 um | 246.240 x 153.900 um, 50.44% starting utilization | `make check-place` |
 | Power, workload run | recorded | 66.1 mW at TT | signoff `power` |
 | Global-route overflow, router violations | none | 0 and 0 | flow |
 | Scan chains | 16 chains of at most 800, one clock each | 15 of 636 or 637 on clk_core, 186 on clk_fab, all shift in order | `make scan-check` |
 | Coverage | 90% of lines and of branches | 99.2% and 98.4% | signoff `coverage` |
-| Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 20 of 20 | signoff `mutants` |
+| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 20 of 20 | signoff `mutants` |
 | Conformance | clean | reserved tracks and padding pass; 212.7 um of trunk (98 of 194 nets) and 56.8 um of leaf (6 of 820 nets) clock wire off their layers (**miss**, after six attempts; see Status) | `make conformance` |
 | Hand-off views | built and checked | GDS, LEF, Liberty and SPEF at SS, TT and FF, netlist, SDC, scan chains; own checks pass | `make handoff`, `handoff-check` |
 
@@ -74,7 +74,7 @@ fixed; a buffer's or clock gate's pins lie so close that their windows touch; an
 horizontally have only M6.
 
 Since release 1.1 (commits after `1f318ff`, not in a release run): the bench's `reset_fab` run has a blocked-bank case
-that catches mutant 23, so `make function` gives 28 of 30 mutants (27 of 30 in the release run); stage input hashes no
+that catches mutant 23, so `make function` and run release-6 give 28 of 30 mutants (27 of 30 in release-4); stage input hashes no
 longer depend on the checkout's path; the conformance summary names its database relative to the checkout; `make
 handoff` declares the clock pins `USE CLOCK` in the LEF abstract, which `make handoff-check` checks (the release 1.1
 views have `USE SIGNAL` there); global routing is a stage of its own (`make grt`); the ECO stage's checksum of the
@@ -84,13 +84,20 @@ longer leaves a bubble after every window (`make window16`; `742e776`); `make cl
 over the clock and SLVT limits, with self-tests; the interface and integration notes state the fabric reset as the AXI
 port's reset and the rules that were left open.
 
-The window-8 netlist is unchanged by the window-16 mend: flow synthesis of `742e776` on this machine gave the netlist
-of `1f318ff` line for line but for one source-location attribute of the stream input, and signoff `size` counted 99,352 cells in that netlist of `1f318ff`, as in release-4.
-`make signoff SIGNOFF_FLAGS=--record` from a clean checkout of `742e776` with an empty build folder (run `release-5`,
-`runs/release-5.rst`) repeated release-4's figures as far as it went (4,208 SLVT of 107,161 instances after global
-routing, 127 violations after the trunk step, 40,149 after the detailed route's first pass), but the session ended in
-its detailed route, on a machine that took about twice release-4's stage times. It has no sign-off verdict, and the
-new clock check has not run on a routed build: the figures above are still release-4's.
+Run `release-6` (`runs/release-6.rst`) is `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of `9605867`,
+which holds the window-16 mend and the clock and SLVT checks, with an empty build folder. Its netlist is release 1.1's
+line for line but for one source-location attribute of the stream input (against a flow synthesis of `1f318ff` made
+beside it), and every figure that the flow, the sign-off run and the own checks report equals release-4's but the
+mutant count, the routed database's size and the layout picture too. The sign-off run gave SIGNOFF PASS (28 checks passed, `lock` among them; not applicable: `frozen`, `antenna`,
+`rebuilt`, `levels`, `faults`, `record`) and wrote no changed figure to `runs/signoff.csv`. `make clock-check` passed on the
+routed database (59.4 ps of skew, 255.5 to 315.0 ps of insertion at SS), and `make clock-selftest` failed each planted
+fault there (late leaf 134.2 ps of skew, slow root 536.9 ps of insertion, SLVT copy 30.0%). In that run the SLVT count
+took in the fill cells added after routing (9,782 of 260,007 instances, 3.8%), which could let a routed
+block over 25% pass; since `1cacc91` both the count and the self-test's copy leave fill out, and the figures in the
+table are of that count on release-6's database (`make clock-check` of `1cacc91`: 4,208 of 107,161). `make signoff` ended with an error because `make
+conformance` fails, with release 1.1's figures; every other own check passed. `9605867` is not declared a release:
+`signoff run --release` was not run on its build, so release 1.1 stays the delivered release at `1f318ff`, with the
+same layout. No ECO or metal change was made for the window-16 mend or the new checks, so none is kept for them.
 
 CI ran the test command in 1,284 s at the landing of `b3c1b3c` and 1,350 s at that of `1f318ff`, against the closure
 issue's goal of about 20 minutes; two earlier landings took 2,249 and 2,715 s. On the development machine `.ci/run` from a clean clone took 1,280 s
