@@ -204,11 +204,9 @@ three faults in copies of the routed database: a ``clk_core`` leaf buffer, trace
 weakest delay cell (``HB1xp67``), every buffer that the ``clk_core`` port drives swapped for it, and 30% SLVT cells.
 Each copy must fail its limit. On run release-6's databases the placed SLVT copy failed (29,005 of 96,680 instances,
 30.0%), the unchanged routed database passed the clock check (59.4 ps of skew, 255.5 to 315.0 ps of insertion), and
-the late leaf failed with 134.2 ps of skew and the slow root with 536.9 ps of insertion. In that run the count still
-took in the fill that the flow adds after routing (260,007 instances, of which 9,782 SLVT), so its SLVT copy reached
-30% with fill cells swapped; with fill left out (``1cacc91``), the unchanged database
-counted 4,208 SLVT of 107,161 instances (3.9%) and the SLVT copy failed at 32,149 of 107,161 (30.0%), a copy that
-the earlier count would have put at 14.5% and passed.
+the late leaf failed with 134.2 ps of skew and the slow root with 536.9 ps of insertion. On the same routed database,
+``make clock-check`` and ``make clock-selftest`` of ``1cacc91`` counted 4,208 SLVT of 107,161 instances (3.9%) and
+failed the SLVT copy at 32,149 of 107,161 (30.0%).
 
 ``make xcheck`` (``scripts/xcheck.sh`` with ``tests/xcheck_tb.sv``) simulates the RTL in Icarus with four-state values:
 both resets low for 16 cycles and released up to 11 ns apart in either order, SRAM contents unknown, inputs idle or random,

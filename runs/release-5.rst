@@ -4,7 +4,10 @@ release-5: make signoff from a clean checkout of 742e776 with an empty build fol
 The run that the window-16 mend and the new clock and SLVT checks need: ``742e776`` changes the stream input's window
 flag, makes ``scripts/clock_report.tcl`` return the limits it exceeds, and adds ``make clock-check``, ``make
 clock-selftest`` and ``make check-place-selftest`` to ``make signoff``. The window-8 netlist should not change, so the
-run should give release 1.1's layout again and pass the new checks.
+run should give release 1.1's layout again and pass the new checks. The reason for the RTL change is the failing window-16
+stream test (``make window16``): with the window flag set by every step that carried a beat, as before ``742e776``,
+the stream input inserted a bubble after every window once a stall had passed, and the test's copy with that flag
+fails its throughput check in both streams.
 
 How it ran. A clean clone of ``742e776`` beside the project's checkout, with ``build/`` a link to an empty folder under
 ``/var/cache``: ``make signoff SIGNOFF_FLAGS=--record NUM_CORES=8``, started at 21:04:49 UTC on 2026-12-24, on a new

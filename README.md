@@ -90,14 +90,13 @@ line for line but for one source-location attribute of the stream input (against
 beside it), and every figure that the flow, the sign-off run and the own checks report equals release-4's but the
 mutant count, the routed database's size and the layout picture too. The sign-off run gave SIGNOFF PASS (28 checks passed, `lock` among them; not applicable: `frozen`, `antenna`,
 `rebuilt`, `levels`, `faults`, `record`) and wrote no changed figure to `runs/signoff.csv`. `make clock-check` passed on the
-routed database (59.4 ps of skew, 255.5 to 315.0 ps of insertion at SS), and `make clock-selftest` failed each planted
-fault there (late leaf 134.2 ps of skew, slow root 536.9 ps of insertion, SLVT copy 30.0%). In that run the SLVT count
-took in the fill cells added after routing (9,782 of 260,007 instances, 3.8%), which could let a routed
-block over 25% pass; since `1cacc91` both the count and the self-test's copy leave fill out, and the figures in the
-table are of that count on release-6's database (`make clock-check` of `1cacc91`: 4,208 of 107,161). `make signoff` ended with an error because `make
-conformance` fails, with release 1.1's figures; every other own check passed. `9605867` is not declared a release:
-`signoff run --release` was not run on its build, so release 1.1 stays the delivered release at `1f318ff`, with the
-same layout. No ECO or metal change was made for the window-16 mend or the new checks, so none is kept for them.
+routed database (59.4 ps of skew, 255.5 to 315.0 ps of insertion at SS), and `make clock-selftest` failed the late leaf
+(134.2 ps of skew) and the slow root (536.9 ps of insertion) there. The SLVT share counts every standard cell but
+filler and spacer cells and leaves macros out: on release-6's routed database, `make clock-check` and `make
+clock-selftest` of `1cacc91` counted 4,208 SLVT of 107,161 instances (3.9%) and failed the SLVT copy at 32,149 of
+107,161 (30.0%). `make signoff` ended with an error because `make conformance` fails, with release 1.1's figures;
+every other own check passed. `9605867` is not declared a release: `signoff run --release` was not run on its build,
+so release 1.1 stays the delivered release at `1f318ff`, with the same layout. No ECO or metal change was made for the window-16 mend or the new checks, so none is kept for them.
 
 CI ran the test command in 1,284 s at the landing of `b3c1b3c` and 1,350 s at that of `1f318ff`, against the closure
 issue's goal of about 20 minutes; two earlier landings took 2,249 and 2,715 s. On the development machine `.ci/run` from a clean clone took 1,280 s
@@ -116,7 +115,10 @@ The ECO stage stays a report (`ECO_REPAIR = 0`): its route, which now keeps ever
 process of its own, has not been run to its end (`runs/eco-3.rst`).
 
 **RTL freeze** holds. Changes after it, each with its reason in `runs/`: `COALESCE_WINDOW` 8, so that the two quads of a
-beat coalesce in one window (`runs/window-8.rst`), and resets on three valid bits that synthesis tied (same record).
+beat coalesce in one window (`runs/window-8.rst`); resets on three valid bits that synthesis tied (same record); and,
+at `COALESCE_WINDOW` 16, the stream input's window flag following the open window, so that a stall no longer leaves a
+bubble after every window, with the window-8 netlist unchanged but for a source-location attribute (`742e776`; its
+reason, the failing window-16 stream test, in `runs/release-5.rst`).
 The outline stays as frozen.
 
 The block is flat, so flat timing across a hierarchy does not apply.
